@@ -1,0 +1,144 @@
+=============
+Design review
+=============
+
+Each row is a case that failed in the plan before design work, with its severity, its fix and the
+run that covers it, and rows 14 to 18 were found later by reading the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - A five-cycle stall on ``st_out`` at full input rate left five pairs queued, and every later
+       pair then left five cycles late although the fabric accepted every write.
+     - high
+     - Admission follows the credit rule of row 14, so only the pairs in flight at a stall wait.
+     - +test=stalls
+   * - 2
+     - With ``st_out_tready`` registered, the output register had already loaded the next word when
+       ``tready`` fell for one cycle, so a word was lost or its data changed before acceptance.
+     - high
+     - ``st_out_tready`` drives the output register's load enable directly. The register loads
+       when ``tvalid`` is low or ``tready`` is high.
+     - +test=tready, signoff timing (setup/func/SS)
+   * - 3
+     - A bypass that waited for ``tready`` sent the pairs through the banks when the fabric raised
+       ``tready`` one cycle after ``tvalid``, so the latency alternated between two values.
+     - high
+     - A pair bypasses the queue when the queue is empty and the output register is free in that
+       cycle.
+     - +test=tready
+   * - 4
+     - Three quotient bits a stage need 825 to 1,050 ps at SS against about 715 ps of stage logic,
+       and a short add stage would sit about 500 ps from the divider stages, far outside the 94 ps
+       balance.
+     - high
+     - Two quotient bits a stage over six stages, a 12-stage lane and a latency of 17, with the
+       stage logic planned from 715 ps.
+     - signoff timing (setup/func/SS), stage balance script
+   * - 5
+     - The order of the two fill products was open. With gain 0x8000, free traps of 3 LSB and
+       ``s = 4095`` one order gives a fill of 1 and the other 0.
+     - high
+     - The signal term scales the gain first, and the result multiplies the free traps. The integer
+       release and its sub-unit consequence are stated.
+     - model tests (pytest), +test=regions, +test=random
+   * - 6
+     - After a core reset alone, an ENABLE toggle mid-frame or a lost pixel beat, the streams
+       slipped for good, because ``st_in`` had no frame marker and each state word met the wrong
+       pixel.
+     - high
+     - ``st_in_tuser`` is added. Both streams are discarded up to their frame start after ENABLE
+       rises or a FRAME_ERROR, and a core reset clears ENABLE.
+     - +test=core_reset, +test=enable, +test=framing
+   * - 7
+     - A two-flop synchronizer on ``hresetn`` kept the slave in reset for two edges after release,
+       so a CTRL write in that window got OKAY and was dropped.
+     - high
+     - Release is immediate, so the first transfer after ``hresetn`` rises is taken. Row 17 keeps
+       the assertion synchronized.
+     - +test=fabric_reset
+   * - 8
+     - Shift mode times the crossings between the two clock trees as same-clock paths. With the
+       ``clk`` tree about 90 ps later than the ``hclk`` tree at FF, about 70 endpoints missed hold
+       by about 60 ps, and the flow repaired none of them.
+     - medium
+     - The flow repairs hold in both modes, and the crossings' maximum-delay bound leaves room for
+       the buffers.
+     - signoff timing (hold/shift/FF)
+   * - 9
+     - A core reset during a parameter write could end the access with ERROR after the entry had
+       changed.
+     - medium
+     - The entry is written in one 64-bit cycle, so it is old or new, never mixed, and the interface
+       gives the outcome.
+     - +test=core_reset
+   * - 10
+     - Raw partial products registered at a stage boundary cost 272 flops per class, about 1,600 for
+       two lanes, and leave about 820 ps of work for the next stage.
+     - medium
+     - Stage boundaries carry carry-save or finished values, and both multiplies follow the divider.
+     - signoff timing (setup/func/SS), stage balance script
+   * - 11
+     - The cell area estimate was about 25% low. About 7,500 scan flops alone take 2,730 um2, so a
+       215 x 86 um core would start at 62% utilization.
+     - medium
+     - About 6,500 um2 of cells and a 230 x 92 um core. The outline follows the first synthesis, and
+       macros and pins are placed by query.
+     - floorplan check in CI
+   * - 12
+     - A goal of 2.0 Gpixel/s passes a design that loses one cycle in 17, yet readout needs
+       2.013 Gpixel/s, so the pixel buffer would fill about 38 rows into readout.
+     - medium
+     - A goal of 2.1 Gpixel/s with saturated inputs, and a stall budget of 5.3% in the integration
+       notes.
+     - +test=workload, throughput goal
+   * - 13
+     - Three lanes break the region broadcast and the row framing. Pixels 255 to 257 straddle two
+       region columns, 4,096 is not a multiple of 3, and no 48-bit 256-word macro exists.
+     - medium
+     - The design has two lanes. Three would first need per-lane region selection, row-end groups,
+       a new memory map and a new review.
+     - first synthesis cell count
+   * - 14
+     - Under the empty-queue rule a one-cycle ``st_out`` stall stopped admission for about 19
+       cycles, so one stall per 100 cycles dropped the throughput to about 1.7 Gpixel/s.
+     - high
+     - A pair is admitted while the pairs accepted and not yet written out are at most L + 1 = 18.
+       A four-entry head FIFO keeps the queue from ever leaving the output idle.
+     - +test=stalls, +test=workload
+   * - 15
+     - ``st_out`` had no frame marker, so after an interrupted frame the memory writer stored state
+       at the wrong addresses.
+     - high
+     - ``st_out_tuser`` marks the first pair of each frame and stays with its word through the
+       queue, and the memory writer restarts its frame address there.
+     - +test=framing, +test=enable, +test=core_reset
+   * - 16
+     - Discarding state words up to a frame start either accepted a word that had no pixels,
+       because a registered ``tready`` reacts one word late, or blocked ``pix_in`` for
+       milliseconds.
+     - high
+     - In SYNC each state word is inspected with ``tready`` low and accepted only if ``tuser`` is
+       low. Pixels are discarded until the state frame start is waiting, and the frame starts at
+       the next ``pix_in_tuser``.
+     - +test=framing, +test=enable
+   * - 17
+     - ``hresetn`` can fall asynchronously but was used directly as a synchronous reset.
+     - medium
+     - The fabric is in reset while ``hresetn`` and its two-flop synchronized copy are both low.
+       Release stays immediate, and the bridge's address and data registers have no reset.
+     - +test=fabric_reset
+   * - 18
+     - A lost state word went unnoticed until the next frame and shifted the trap state of the rest
+       of the frame.
+     - high
+     - ``st_in_tlast`` marks the last state word of each row and is checked against the position,
+       so the error is caught by the end of its row.
+     - +test=framing
