@@ -320,10 +320,17 @@ The write-back buffer has these parts, from the output back:
   with the markers of stored pairs kept in flops.
 
 A pair arriving at E17 goes straight to the output register when the queue is empty and the register
-is free in that cycle. Otherwise it joins the queue. It enters the head FIFO directly while the FIFO
-has room and the banks hold nothing, and it is written to the banks otherwise. The banks are read
-ahead into the head FIFO, so the output register is never left empty while a pair is queued. Pairs
-leave in order, each with its own ``tuser`` and ``tlast``.
+is free in that cycle. Otherwise it joins the queue. It enters the head FIFO directly while the
+banks hold no unread pair and the FIFO has a free slot, and it is written to the banks otherwise. A
+bank read reserves its FIFO slot when it is issued, three cycles before its data arrives, so pairs
+that arrive meanwhile cannot take the slot and overtake it. A slot filled in the same cycle as the
+output register frees goes straight to the output register. With these rules the output register is
+never left empty while a pair is queued, and an assertion checks this. Pairs leave in order, each
+with its own ``tuser`` and ``tlast``.
+
+The rule that only a full FIFO sends pairs to the banks is not enough. Under random ``st_out_tready``
+pairs keep passing through the banks, whose three-cycle round trip then leaves the output register
+empty with pairs queued, and the pair admitted next leaves late.
 
 
 Aligner states
@@ -381,7 +388,9 @@ In RUN every beat accepted on either input stream is checked against that stream
 the pixel buffer and sends the aligner to SYNC, so the next frame starts at FIRST_ROW once both
 streams show a frame start. A state word that shows the mismatch is still admitted and processed
 with the pixel pair at its position, because its reads have already started, and nothing after it
-is admitted. Pairs already in flight drain normally.
+is admitted. The pixel buffer is emptied one cycle after the aligner enters SYNC, so a word
+admitted at that edge, which a pixel-side error can allow, still reads its pair and is processed.
+Pairs already in flight drain normally.
 
 Because ``st_in_tlast`` is checked on every row, a lost or extra state word is caught by the end of
 its row, and at most one row of trap state is joined with the wrong pixels.
