@@ -1,0 +1,95 @@
+{
+  "top": "lce",
+  "files": [
+    "rtl/lce_sync.sv",
+    "rtl/lce_reset_sync.sv",
+    "rtl/lce_event_sync.sv",
+    "rtl/lce_clock_gate.sv",
+    "rtl/lce_sram_256x32.sv",
+    "rtl/lce_sram_256x64.sv",
+    "rtl/lce_bank_pair.sv",
+    "rtl/lce_pixel_buffer.sv",
+    "rtl/lce_param_fetch.sv",
+    "rtl/lce_lane_carry_save.sv",
+    "rtl/lce_lane_multiplier.sv",
+    "rtl/lce_lane_divider_step.sv",
+    "rtl/lce_lane.sv",
+    "rtl/lce_output_stage.sv",
+    "rtl/lce_writeback.sv",
+    "rtl/lce_aligner.sv",
+    "rtl/lce_ahb_regs.sv",
+    "rtl/lce_cdc_bridge.sv",
+    "rtl/lce.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "lce_tb",
+    "files": [
+      "tb/lce_tb_pkg.sv",
+      "tb/lce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/arith_vectors.txt"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=tready",
+      "+test=starved",
+      "+test=regions",
+      "+test=framing",
+      "+test=enable",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=regs",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lce_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lce/setup.tcl",
+    "sdc": [
+      "constraints/lce.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_gpix_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
