@@ -564,4 +564,4 @@ Requests that meet
        cycle. A word is offered until it is accepted, whatever ``st_out_tready`` did before.
 
 
-.. |param_wait_states| replace:: *pending*
+.. |param_wait_states| replace:: 10 ``hclk`` cycles

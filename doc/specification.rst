@@ -428,10 +428,15 @@ events cross as toggles, which are cleared only while both domains are in reset.
 reset the edge-detect flop on the fabric side loads the synchronized toggle, so a reset of either
 domain alone creates no false event, and an event that happens during a fabric reset is lost.
 When both resets are asserted together, everything listed above is cleared, the event toggles too.
+For that, the two resets must overlap by at least 8 ``hclk`` cycles. A reset of one domain that
+starts within about 5 ``hclk`` cycles of the other's end can clear the toggles after the fabric has
+left reset, which counts one false frame or sets a false FRAME_ERROR.
 
 Each reset must stay asserted for at least 8 ``hclk`` cycles (32 ns, 34 ``clk`` cycles), alone or
 together with the other. The figures below are the synchronizer delays that this minimum has to
-cover. Each counts edges of the clock named, from the pin change until the effect.
+cover. Each counts edges of the clock named, from the pin change until the effect. The ranges were
+measured in simulation over random clock phases, and the upper figure allows one late resolution in
+each synchronizer on the way.
 
 .. list-table::
    :header-rows: 1
@@ -766,11 +771,11 @@ Budgets and measurements
      - Integration notes
 
 
-.. |rst_n_to_core| replace:: *pending*
-.. |rst_n_release| replace:: *pending*
-.. |core_reset_seen| replace:: *pending*
-.. |core_reset_cleared| replace:: *pending*
-.. |hresetn_to_fabric| replace:: *pending*
-.. |fabric_to_core| replace:: *pending*
-.. |enable_to_core| replace:: *pending*
-.. |busy_to_status| replace:: *pending*
+.. |rst_n_to_core| replace:: 4 to 5
+.. |rst_n_release| replace:: 3 to 4
+.. |core_reset_seen| replace:: 3 to 6
+.. |core_reset_cleared| replace:: 2 to 4
+.. |hresetn_to_fabric| replace:: 2 to 3
+.. |fabric_to_core| replace:: 10 to 19
+.. |enable_to_core| replace:: 2 to 3
+.. |busy_to_status| replace:: 3 to 4
