@@ -1,0 +1,109 @@
+# lce build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_THREADS ?= 8
+BUILD_DIR ?= build/lce
+RUN_NAME ?= lce
+RUN_RECORD ?= build/flow/runs.txt
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC ?= constraints/lce.func.sdc
+SDC_SHIFT ?= constraints/lce.shift.sdc
+
+# Yosys's ABC hangs with a long TMPDIR
+export TMPDIR = /tmp
+
+# Draw pictures without a display
+export QT_QPA_PLATFORM = offscreen
+export FLOW_HOME NUM_THREADS BUILD_DIR RUN_NAME RUN_RECORD RTL_FILES SDC_FUNC SDC_SHIFT
+
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+LOG_DIR = $(BUILD_DIR)/logs
+REPORT_DIR = $(BUILD_DIR)/reports
+SETUP = flow/lce/setup.tcl flow/lib/flow.tcl
+CONSTRAINTS = $(SDC_FUNC) $(SDC_SHIFT)
+
+SYNTH = $(BUILD_DIR)/synth/1_synth.v
+FLOORPLAN = $(BUILD_DIR)/floorplan/2_floorplan.odb
+PLACE = $(BUILD_DIR)/place/3_place.odb
+CTS = $(BUILD_DIR)/cts/4_cts.odb
+ROUTE = $(BUILD_DIR)/route/5_route.odb
+FINAL = $(BUILD_DIR)/final/6_final.odb
+ECO = $(BUILD_DIR)/eco/7_eco.odb
+
+# Run a stage script and keep its log
+define run_stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "Running $(1)"
+	@$(3) $(OPENROAD) $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+	@grep -h "^stage=" $(LOG_DIR)/$(1).log || true
+endef
+
+.PHONY: synth floorplan place cts route final eco ci-flow clean-flow
+
+synth: $(SYNTH)
+floorplan: $(FLOORPLAN)
+place: $(PLACE)
+cts: $(CTS)
+route: $(ROUTE)
+final: $(FINAL)
+eco: $(ECO)
+
+$(SYNTH): $(RTL_FILES) flow/lce/synth.tcl flow/lce/setup.tcl
+	@mkdir -p $(@D) $(LOG_DIR) $(REPORT_DIR)
+	@echo "Running synth"
+	@NETLIST=$@ REPORT_DIR=$(REPORT_DIR) yosys -c flow/lce/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 || \
+	  { tail -30 $(LOG_DIR)/1_synth.log; exit 1; }
+	@grep -A1 "Chip area" $(REPORT_DIR)/synth_stat.txt
+
+$(FLOORPLAN): $(SYNTH) flow/lce/floorplan.tcl flow/lce/pdn.tcl flow/lce/scan.tcl $(SETUP) $(CONSTRAINTS)
+	$(call run_stage,2_floorplan,flow/lce/floorplan.tcl)
+
+$(PLACE): $(FLOORPLAN) flow/lce/place.tcl flow/lce/scan.tcl scripts/report_stages.tcl $(SETUP) $(CONSTRAINTS)
+	$(call run_stage,3_place,flow/lce/place.tcl)
+
+$(CTS): $(PLACE) flow/lce/clock.tcl flow/lce/clock_repair.tcl $(SETUP) $(CONSTRAINTS)
+	$(call run_stage,4_1_tree,flow/lce/clock.tcl)
+	$(call run_stage,4_2_shift,flow/lce/clock_repair.tcl,REPAIR_MODE=shift)
+	$(call run_stage,4_3_func,flow/lce/clock_repair.tcl,REPAIR_MODE=func)
+
+$(ROUTE): $(CTS) flow/lce/route.tcl $(SETUP) $(CONSTRAINTS)
+	$(call run_stage,5_route,flow/lce/route.tcl)
+
+$(FINAL): $(ROUTE) flow/lce/finish.tcl flow/lce/gds.py scripts/report_fanout.tcl $(SETUP) $(CONSTRAINTS)
+	$(call run_stage,6_final,flow/lce/finish.tcl)
+
+# Timing repair on the routed database, with sign-off's SPEF when ECO_SPEF is set
+$(ECO): $(FINAL) flow/lce/eco.tcl $(SETUP) $(CONSTRAINTS)
+	$(call run_stage,7_eco,flow/lce/eco.tcl)
+
+# Synthesis through global placement, with the checks that CI holds the flow to
+ci-flow: $(PLACE) flow/lce/check.tcl
+	$(call run_stage,check_func,flow/lce/check.tcl,CHECK_MODE=func)
+	$(call run_stage,check_shift,flow/lce/check.tcl,CHECK_MODE=shift)
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+# Continuous integration and sign-off
+include checks.mk
+
+.PHONY: ci ci-model ci-function ci-early ci-floorplan signoff
+
+ci: ci-model ci-function ci-flow ci-early ci-floorplan
+
+ci-model:
+	python3 -m pytest -q tests
+
+ci-function:
+	signoff run signoff/lce.toml --only lock,design,bench,mutants,goals -j $(NUM_THREADS) --out build/signoff/ci-function
+
+ci-early:
+	signoff run signoff/lce.toml --early $(PLACE) -j $(NUM_THREADS) --out build/signoff/ci-early
+
+ci-floorplan:
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# Rebuild to GDS, run the whole sign-off, then the project's own checks
+signoff: $(FINAL)
+	signoff run signoff/lce.toml -j $(NUM_THREADS)
+	$(MAKE) --no-print-directory checks

@@ -1,0 +1,87 @@
+# lce clock tree
+
+set flow_dir [file dirname [file dirname [info script]]]
+source $flow_dir/lce/setup.tcl
+source $flow_dir/lib/flow.tcl
+
+set modes {func shift}
+load_design $build_dir/place/3_place.odb $modes
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# Take the SRAM clock pins off the net so that the tree balances the registers alone
+# The tree builder otherwise clocks the SRAMs on a macro branch well ahead of their registers.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach macro [find_instances fakeram*] {
+  set pin [$macro findITerm clk]
+  lappend sram_clocks [list $pin [$pin getNet]]
+  $pin disconnect
+}
+
+# Build the trees of clk and hclk
+set buffers [list BUFx4_ASAP7_75t_$first_flavour BUFx8_ASAP7_75t_$first_flavour \
+  BUFx12_ASAP7_75t_$first_flavour]
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_$first_flavour \
+  -sink_clustering_enable -repair_clock_nets
+
+# Hang each SRAM on the leaf buffer of its own clock nearest its pin
+proc tree_leaves {root_net} {
+  set leaves {}
+  set pending [list $root_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set branches 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+
+      # Dummy loads from the tree builder drive nothing
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+        incr branches
+      }
+    }
+    if {$branches == 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+foreach entry $sram_clocks {
+  lassign $entry pin root_net
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach leaf [tree_leaves $root_net] {
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no clock leaf found for [[$pin getInst] getName]"
+  }
+  $pin connect $best
+  puts "SRAM [[$pin getInst] getName] clocked from [$best getName]"
+}
+
+# Save the tree; repair runs in a fresh session that reads the SDC with the tree built
+# Reading the SDC a second time in one session crashed OpenSTA on the reference pins.
+global_connect
+save_stage cts 4_1_tree.odb

@@ -1,0 +1,85 @@
+# lce timing ECO on the routed database
+
+set flow_dir [file dirname [file dirname [info script]]]
+source $flow_dir/lce/setup.tcl
+source $flow_dir/lib/flow.tcl
+source $flow_dir/../scripts/report_stages.tcl
+
+set ::clock_tree_built 1
+load_design $build_dir/final/6_final.odb func
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Time on extracted parasitics, sign-off's when given
+set spef $build_dir/final/6_final.spef
+if {[info exists ::env(ECO_SPEF)]} {
+  set spef $::env(ECO_SPEF)
+}
+foreach scene [get_scenes] {
+  read_spef -corner $scene $spef
+}
+set before [timing_figures]
+puts "Before the ECO: $before"
+
+# Keep the placed cells where they are, so that only new and resized cells move
+remove_fillers
+set block [ord::get_db_block]
+set locked {}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Repair with the router's own estimates and reroute the touched nets
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Drop the wires of nets whose pins are new or resized, so the router redoes them
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Rerouting [dict size $touched] nets"
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt
+set violations [detailed_route_num_drvs]
+
+# Fill again and check
+filler_placement $fill_cells
+global_connect
+check_placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $build_dir/eco
+write_spef $build_dir/eco/7_eco.spef
+foreach scene [get_scenes] {
+  read_spef -corner $scene $build_dir/eco/7_eco.spef
+}
+set stages [report_stages $report_dir/eco_stages.txt]
+write_db $build_dir/eco/7_eco.odb
+write_def $build_dir/eco/7_eco.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/eco/7_eco.v
+record_run eco [dict merge [design_figures] [timing_figures] $stages [dict create drc $violations]]
