@@ -193,9 +193,7 @@ module lce_tb;
     return {param_shadow[2][region], param_shadow[1][region], param_shadow[0][region]};
   endfunction
 
-  // ------------------------------------------------------------------
   // Expected outputs
-  // ------------------------------------------------------------------
 
   expect_t expect_pixel [$];
   expect_t expect_state [$];
@@ -244,9 +242,7 @@ module lce_tb;
     end
   endfunction
 
-  // ------------------------------------------------------------------
   // Pixel source (link receiver)
-  // ------------------------------------------------------------------
 
   pixel_beat_t pixel_queue [$];
   int pixel_idle_percent = 0;
@@ -255,6 +251,8 @@ module lce_tb;
   int state_start_waiting = 0;
   longint state_serial_accepted = -1;
 
+  // Hold a frame start after a restart until the aligner has shown the state frame start for some cycles.
+  // A pixel start that meets the state start in the same or the next cycle may be dropped.
   function automatic bit pixel_may_send(input pixel_beat_t beat);
     if (beat.hold_for_state && state_start_waiting < 8) begin
       return 1'b0;
@@ -297,9 +295,7 @@ module lce_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // State source (DRAM reader)
-  // ------------------------------------------------------------------
 
   state_beat_t state_queue [$];
   state_beat_t state_current;
@@ -387,9 +383,7 @@ module lce_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // State output sink (memory writer)
-  // ------------------------------------------------------------------
 
   ready_mode_t ready_mode = READY_HIGH;
   int ready_percent = 100;
@@ -415,9 +409,7 @@ module lce_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Pixel output monitor (image chain)
-  // ------------------------------------------------------------------
 
   always @(posedge clk) begin
     expect_t entry;
@@ -442,6 +434,7 @@ module lce_tb;
         end else begin
           entry = expect_pixel.pop_front();
           latency = cycle - 1 - entry.accept_cycle;
+          $display("LATENCY pix_out pair %0d admitted %0d cycles %0d", entry.serial, entry.accept_cycle, latency);
           if (pix_out_tdata !== entry.pixel) begin
             fail($sformatf("pix_out pair of state word %0d: %08h, expected %08h", entry.serial, pix_out_tdata,
                            entry.pixel));
@@ -462,9 +455,7 @@ module lce_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // State output monitor (memory writer)
-  // ------------------------------------------------------------------
 
   int frames_expected = 0;
   bit check_frames = 1'b1;
@@ -508,7 +499,8 @@ module lce_tb;
         end
       end
 
-      // Check latency of a new word
+      // Check latency of a new word.
+      // The fixed latency is owed when st_out_tready was high from admission to output.
       if (st_out_tvalid && !state_held) begin
         index = state_match_index(st_out_tuser);
         if (index >= 0) begin
@@ -524,6 +516,8 @@ module lce_tb;
               end
             end
           end
+          $display("LATENCY st_out pair %0d admitted %0d cycles %0d ready %0d", entry.serial, entry.accept_cycle,
+                   latency, strict);
           state_latency_checked++;
           if (strict) begin
             state_latency_strict++;
@@ -577,9 +571,7 @@ module lce_tb;
     state_held_word = {st_out_tuser, st_out_tlast, st_out_tdata};
   end
 
-  // ------------------------------------------------------------------
   // Stream ports during a core reset
-  // ------------------------------------------------------------------
 
   int core_reset_cycles = 0;
 
@@ -596,9 +588,7 @@ module lce_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // AHB-Lite master
-  // ------------------------------------------------------------------
 
   real ahb_done_time = -1.0;
   int ahb_last_waits = 0;
@@ -832,9 +822,7 @@ module lce_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------
   // Parameters and data
-  // ------------------------------------------------------------------
 
   function automatic logic [63:0] random_entry();
     int gain;
@@ -1057,7 +1045,8 @@ module lce_tb;
     override_limit = next_serial;
   endtask
 
-  // Stop both sources at a beat that is not a frame start
+  // Stop both sources at a beat that is not a frame start.
+  // A frame start left waiting at the pins would open a frame after the restart.
   task automatic pause_sources();
     while (st_in_tvalid && st_in_tuser) begin
       @(negedge clk);
@@ -1069,9 +1058,7 @@ module lce_tb;
     pixel_pause = 1'b1;
   endtask
 
-  // ------------------------------------------------------------------
-  // Scenario helpers
-  // ------------------------------------------------------------------
+  // Scenario steps
 
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
@@ -1165,6 +1152,7 @@ module lce_tb;
     wait_drained(20000, "end of run", 1'b0);
     if (check_frames) begin
       wait_register(ADDRESS_FRAMES, 32'(frames_expected), 10, "frames completed on st_out");
+      check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "at the end of the run");
     end
     while (expect_pixel.size() != 0 && expect_pixel[0].gap) begin
       void'(expect_pixel.pop_front());
@@ -1187,9 +1175,7 @@ module lce_tb;
     $finish;
   endtask
 
-  // ------------------------------------------------------------------
   // Runs
-  // ------------------------------------------------------------------
 
   // Sustained workload
   task automatic run_workload();
@@ -1311,8 +1297,8 @@ module lce_tb;
 
   task automatic run_starved();
     int regions [$];
-    longint lead;
-    longint most_lead;
+    longint ahead;
+    longint most_ahead;
 
     watchdog_ns = 40000.0;
     window_regions(0, 2, regions);
@@ -1320,21 +1306,21 @@ module lce_tb;
     queue_frames(0, 2, 1, 1'b1);
     start_window(0, 2);
 
-    // Pixels lead by hundreds of pairs
+    // Pixels run hundreds of pairs ahead
     wait_admitted(50, 2000, "start");
     note("state stream paused, pixels run ahead");
     state_pause = 1'b1;
-    most_lead = 0;
+    most_ahead = 0;
     repeat (900) begin
       @(negedge clk);
-      lead = pixel_accepted - state_accepted;
-      if (lead > most_lead) begin
-        most_lead = lead;
+      ahead = pixel_accepted - state_accepted;
+      if (ahead > most_ahead) begin
+        most_ahead = ahead;
       end
     end
-    note($sformatf("pixels led by %0d pairs", most_lead));
-    if (most_lead < 480) begin
-      fail($sformatf("pixel buffer took only %0d pairs ahead of the state stream", most_lead));
+    note($sformatf("pixels ran %0d pairs ahead", most_ahead));
+    if (most_ahead < 480) begin
+      fail($sformatf("pixel buffer took only %0d pairs ahead of the state stream", most_ahead));
     end
     state_pause = 1'b0;
     state_idle_percent = 40;
@@ -2113,9 +2099,7 @@ module lce_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------
   // Run selection
-  // ------------------------------------------------------------------
 
   initial begin
     int seed;

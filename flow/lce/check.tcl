@@ -26,6 +26,23 @@ set setup_log [read $handle]
 close $handle
 puts -nonewline $setup_log
 set problems [regexp -all -line {^Warning: .*} $setup_log]
+
+# Count an endpoint that only a set_max_delay bounds as timed
+# check_setup lists the first stage of the rst_n synchronizer although its max-delay path is timed.
+set bounded 0
+if {[regexp {Warning: There (is|are) \d+ unconstrained endpoints?\.\n((  \S+\n)+)} $setup_log -> verb list]} {
+  set listed [regexp -all -inline {\S+} $list]
+  foreach name $listed {
+    set paths [find_timing_paths -to [get_pins $name] -path_delay max]
+    if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] ne "INF"} {
+      puts "$name is bounded by a path delay exception"
+      incr bounded
+    }
+  }
+  if {$bounded == [llength $listed]} {
+    incr problems -1
+  }
+}
 puts "$mode: check_setup found $problems problems"
 
 # Shift mode holds scan_en high, which turns off every D check and, in OpenSTA, the clocks
