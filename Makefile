@@ -29,6 +29,7 @@ CTS = $(BUILD_DIR)/cts/4_cts.odb
 ROUTE = $(BUILD_DIR)/route/5_route.odb
 FINAL = $(BUILD_DIR)/final/6_final.odb
 ECO = $(BUILD_DIR)/eco/7_eco.odb
+VIEWS = $(BUILD_DIR)/views/lce_slow.lib $(BUILD_DIR)/views/lce_fast.lib
 
 # Run a stage script and keep its log
 define run_stage
@@ -38,7 +39,7 @@ define run_stage
 	@grep -h "^stage=" $(LOG_DIR)/$(1).log || true
 endef
 
-.PHONY: synth floorplan place cts route final eco ci-flow clean-flow
+.PHONY: synth floorplan place cts route final views eco ci-flow clean-flow
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
@@ -47,6 +48,7 @@ cts: $(CTS)
 route: $(ROUTE)
 final: $(FINAL)
 eco: $(ECO)
+views: $(VIEWS)
 
 $(SYNTH): $(RTL_FILES) flow/lce/synth.tcl flow/lce/setup.tcl
 	@mkdir -p $(@D) $(LOG_DIR) $(REPORT_DIR)
@@ -71,6 +73,10 @@ $(ROUTE): $(CTS) flow/lce/route.tcl $(SETUP) $(CONSTRAINTS)
 
 $(FINAL): $(ROUTE) flow/lce/finish.tcl flow/lce/gds.py scripts/report_fanout.tcl $(SETUP) $(CONSTRAINTS)
 	$(call run_stage,6_final,flow/lce/finish.tcl)
+
+# Liberty at each corner, and the LEF abstract
+$(BUILD_DIR)/views/lce_%.lib: $(FINAL) flow/lce/views.tcl $(SETUP) $(CONSTRAINTS)
+	$(call run_stage,views_$*,flow/lce/views.tcl,VIEW_CORNER=$*)
 
 # Timing repair on the routed database, with sign-off's SPEF when ECO_SPEF is set
 $(ECO): $(FINAL) flow/lce/eco.tcl $(SETUP) $(CONSTRAINTS)

@@ -56,12 +56,50 @@ if {[catch {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
   read_spef $::env(SPEF)
   sta::set_path_divider /
-  tee -variable annotation {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  file mkdir build/checks
+  set annotation_file build/checks/stage_balance_annotation.txt
+  report_parasitic_annotation -report_unannotated > $annotation_file
+  set handle [open $annotation_file]
+  set annotation [read $handle]
+  close $handle
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     fail "cannot read the parasitic annotation report"
   }
+
+  # Count only drivers that have loads
+  # The tree builder's dummy loads and an unread input drive no wire, so they have none.
+  set unannotated 0
+  set unloaded 0
+  foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      fail "cannot find the unannotated driver $name"
+    }
+    set loads 0
+    if {$net ne "" && $net ne "NULL"} {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        incr loads
+      }
+      foreach load [get_ports -quiet [get_full_name $net] -filter "direction == output"] {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      incr unannotated
+    } else {
+      incr unloaded
+    }
+  }
+  if {$unannotated + $unloaded != $listed} {
+    fail "read $unannotated plus $unloaded of $listed unannotated drivers"
+  }
+  puts "$unloaded unannotated drivers have no load and are left out"
   if {$unannotated > 0} {
-    fail "$unannotated drivers have no parasitics in $::env(SPEF)"
+    fail "$unannotated drivers with loads have no parasitics in $::env(SPEF)"
   }
 
   # Read the functional constraints as sign-off does

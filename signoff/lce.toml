@@ -38,6 +38,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a chain that passes from one clock tree to the other does so through a lockup latch on the launching clock"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike, so only htrans[1] tells a transfer from IDLE and BUSY"
+
 # Core reset pin
 [[crossing]]
 scheme = "reset"

@@ -30,10 +30,12 @@ set problems [regexp -all -line {^Warning: .*} $setup_log]
 # Count an endpoint that only a set_max_delay bounds as timed
 # check_setup lists the first stage of the rst_n synchronizer although its max-delay path is timed.
 set bounded 0
-if {[regexp {Warning: There (is|are) \d+ unconstrained endpoints?\.\n((  \S+\n)+)} $setup_log -> verb list]} {
+if {$mode eq "func" &&
+    [regexp {Warning: There (is|are) \d+ unconstrained endpoints?\.\n((  \S+\n)+)} $setup_log -> verb list]} {
   set listed [regexp -all -inline {\S+} $list]
   foreach name $listed {
-    set paths [find_timing_paths -to [get_pins $name] -path_delay max]
+    set endpoint [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+    set paths [find_timing_paths -to $endpoint -path_delay max]
     if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] ne "INF"} {
       puts "$name is bounded by a path delay exception"
       incr bounded

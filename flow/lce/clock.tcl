@@ -4,6 +4,8 @@ set flow_dir [file dirname [file dirname [info script]]]
 source $flow_dir/lce/setup.tcl
 source $flow_dir/lib/flow.tcl
 
+# Load both modes, so that the builder also balances the two trees for scan_clk, which
+# drives both clock ports in shift mode
 set modes {func shift}
 load_design $build_dir/place/3_place.odb $modes
 set_dont_use $dont_use
@@ -18,6 +20,13 @@ foreach macro [find_instances fakeram*] {
   set pin [$macro findITerm clk]
   lappend sram_clocks [list $pin [$pin getNet]]
   $pin disconnect
+}
+
+# Upsize the clock gates, since an ICGx1 driving a gated branch directly missed the 60 ps
+# clock slew limit at TT on 26 write-back control flops
+foreach gate [find_instances ICGx1_*] {
+  set stronger [string map {ICGx1_ ICGx3_} [[$gate getMaster] getName]]
+  $gate swapMaster [[ord::get_db] findMaster $stronger]
 }
 
 # Build the trees of clk and hclk

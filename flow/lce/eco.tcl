@@ -34,11 +34,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair with the router's own estimates and reroute the touched nets
+# Repair on the extracted parasitics and reroute the touched nets
+# Fresh estimates would read slacks that the extraction does not show, and buffer thousands
+# of paths that already pass.
 global_route -start_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -65,7 +66,33 @@ dict for {name net} $touched {
 }
 puts "Rerouting [dict size $touched] nets"
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt
+
+# Route in detail; where the router finds a pin without access on an untouched net, drop
+# that net's wires as well and route again
+for {set attempt 1} {1} {incr attempt} {
+  set route_file $report_dir/eco_route_$attempt.log
+  utl::teeFileBegin $route_file
+  set failed [catch {detailed_route -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set handle [open $route_file]
+  set route_log [read $handle]
+  close $handle
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "Rerouting [$net getName] for $pin"
+  }
+}
 set violations [detailed_route_num_drvs]
 
 # Fill again and check

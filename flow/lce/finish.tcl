@@ -13,12 +13,24 @@ load_design $build_dir/route/5_route.odb func
 filler_placement $fill_cells
 global_connect
 check_placement
+set final_dir $build_dir/final
+
+# Write the hand-off views before extraction
+# extract_parasitics drops the router's patches, which the database and the GDS must keep.
+file mkdir $final_dir
+write_db $final_dir/6_final.odb
+write_def $final_dir/6_final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $final_dir/6_final.v
+write_sdc $final_dir/6_final.sdc
+set gds_script $flow_dir/lce/gds.py
+exec klayout -zz -r $gds_script \
+  -rd def_file=$final_dir/6_final.def -rd out=$final_dir/6_final.gds \
+  -rd tech=$platform/KLayout/asap7.lyt -rd lefs=[join [concat $tech_lef $cell_lefs] ,] \
+  -rd gds=[join $cell_gds ,] -rd top=$design >@ stdout 2>@ stderr
 
 # Extract and time both corners
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set final_dir $build_dir/final
-file mkdir $final_dir
 write_spef $final_dir/6_final.spef
 
 # Read the extraction into each scene, since one read leaves the fast scene's hold off
@@ -43,17 +55,6 @@ foreach net {VDD VSS} {
 }
 
 save_layout_image $report_dir/final.png
-
-# Write the hand-off views
-write_db $final_dir/6_final.odb
-write_def $final_dir/6_final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $final_dir/6_final.v
-write_sdc $final_dir/6_final.sdc
-set gds_script $flow_dir/lce/gds.py
-exec klayout -zz -r $gds_script \
-  -rd def_file=$final_dir/6_final.def -rd out=$final_dir/6_final.gds \
-  -rd tech=$platform/KLayout/asap7.lyt -rd lefs=[join [concat $tech_lef $cell_lefs] ,] \
-  -rd gds=[join $cell_gds ,] -rd top=$design >@ stdout 2>@ stderr
 
 set figures [dict merge [design_figures] [timing_figures] $stages $fanout [flavour_figures] \
   $ir_figures]

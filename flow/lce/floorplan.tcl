@@ -128,7 +128,7 @@ foreach channel [concat $pixel_channels $parameter_channels $writeback_channels]
   $blockage setSoft
 }
 
-# Place pins by edge and interface
+# Names of the ports that match the patterns
 proc ports {args} {
   set names {}
   foreach pattern $args {
@@ -140,6 +140,8 @@ proc ports {args} {
   }
   return [lsort -dictionary $names]
 }
+
+# Keep each interface on its edge: inputs west, outputs east, fabric and test south
 set middle_y [expr {$die_height / 2}]
 set middle_x [expr {$die_width / 2}]
 set_io_pin_constraint -pin_names [ports pix_in_*] -region left:$middle_y-$die_height
@@ -149,7 +151,9 @@ set_io_pin_constraint -pin_names [ports pix_out_*] -region right:0-$middle_y
 set_io_pin_constraint -pin_names [ports h* scan_*] -region bottom:0-$west_end
 set_io_pin_constraint -pin_names [ports clk rst_n] \
   -region bottom:[expr {$middle_x - 5}]-[expr {$middle_x + 5}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# Spread the pins so that their wires leave the edge on separate tracks
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.4
 
 # Add taps and end caps, and cut rows beside the macros
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

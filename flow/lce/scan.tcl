@@ -109,7 +109,7 @@ proc plain_name {inst} {
 }
 
 # Remove buffers and ties left driving nothing
-proc remove_undriven_logic {net} {
+proc remove_unloaded_logic {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set loads 0
     set driver ""
@@ -146,6 +146,22 @@ proc serpentine {flops} {
     lappend ordered [lindex $entry 2]
   }
   return $ordered
+}
+
+# Put a buffer between a port and the chain, placed at the port for legalization to move
+proc port_buffer {port input_net output_net name} {
+  global port_buffer_cell
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $port_buffer_cell]
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
 }
 
 # Stitch the scan flops into balanced chains by location
@@ -255,11 +271,15 @@ proc stitch_scan_chains {order_file} {
     set ordered [lindex $chains $chain]
     set in_port [$block findBTerm "$scan_in_pattern\[$chain\]"]
     set out_port [$block findBTerm "$scan_out_pattern\[$chain\]"]
-    set previous_net [$in_port getNet]
-    if {$previous_net eq "NULL"} {
-      set previous_net [odb::dbNet_create $block "$scan_in_pattern\[$chain\]"]
-      $in_port connect $previous_net
+    set port_net [$in_port getNet]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block "$scan_in_pattern\[$chain\]"]
+      $in_port connect $port_net
     }
+
+    # Buffer the scan ports, which buffer_ports saw before they had loads or drivers
+    set previous_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    port_buffer $in_port $port_net $previous_net "scan_in_buffer_$chain"
     set previous_flop ""
     puts $handle "chain $chain [llength $ordered] $scan_in_pattern\[$chain\] $scan_out_pattern\[$chain\]"
     foreach flop $ordered {
@@ -284,8 +304,10 @@ proc stitch_scan_chains {order_file} {
     # Move the scan output from its tie to the chain end
     set tie_net [$out_port getNet]
     $out_port disconnect
-    $out_port connect $previous_net
-    remove_undriven_logic $tie_net
+    set out_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    $out_port connect $out_net
+    port_buffer $out_port $previous_net $out_net "scan_out_buffer_$chain"
+    remove_unloaded_logic $tie_net
   }
   close $handle
   puts "Stitched $total flops into $scan_chains chains with $lockups lockup latches"

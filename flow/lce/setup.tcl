@@ -65,6 +65,7 @@ set tie_high TIEHIx1_ASAP7_75t_$first_flavour
 set tie_low TIELOx1_ASAP7_75t_$first_flavour
 set tap_cell TAPCELL_ASAP7_75t_$first_flavour
 set lockup_cell DLLx1_ASAP7_75t_$first_flavour
+set port_buffer_cell BUFx2_ASAP7_75t_$first_flavour
 set fill_cells {}
 foreach flavour $flavours {
   foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -80,8 +81,15 @@ set macro_gap 1.0
 set lane_zone_width 70.0
 
 # Timing margins in ps
-set setup_margin 10
-set hold_margin 5
+# The setup margin lifts every lane stage to one floor, which keeps the stages' worst
+# slacks within the balance limit (the divide stages otherwise sit 100 ps below the rest).
+set setup_margin 60
+
+# Routing took about 8 ps of hold from the SRAM data pins at FF, so repair keeps 15 ps
+set hold_margin 15
+
+# An ECO repairs only what extraction shows, with a small hold margin
+set eco_hold_margin 2
 set macro_derate 0.10
 set cell_derate 0.05
 

@@ -26,7 +26,7 @@ proc load_libraries {} {
 # Open a netlist or a stage database with a scene for each mode and corner
 # Once the tree is built, a session holds one mode, because the SDC's mean-arrival measure
 # reads the clocks of every mode's paths but finds only its own mode's clocks.
-proc load_design {source {modes func}} {
+proc load_design {source {modes func} {corners {slow fast}}} {
   global tech_lef cell_lefs design threads corner_libraries sdc_misses
   set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
   if {$built && [llength $modes] > 1} {
@@ -49,7 +49,7 @@ proc load_design {source {modes func}} {
   # The scenes come first so that the SDC can measure the built tree's mean arrival.
   foreach mode $modes {
     set_mode $mode
-    foreach corner {slow fast} {
+    foreach corner $corners {
       define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
     }
   }

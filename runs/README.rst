@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow, at the last stage it reached. Slacks are the flow's own worst
+figures over the slow and fast corners of the functional mode (negative only, so 0 means met), with
+the worst setup slack in brackets. Hold is the worst hold slack. Area is the placed standard-cell
+area without fill, taps or macros. The records beside this file explain the runs that decided
+something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Cells
+     - WNS ps (worst setup)
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - stub
+     - place
+     - 86,960
+     - -4
+     - -20
+     - -10
+     - not run
+     - not run
+     - 10,509
+     - 01-first-synthesis
+   * - r1
+     - place
+     - 77,129
+     - 0 (+14)
+     - 0
+     - -2
+     - not run
+     - not run
+     - 10,194
+     - 01-first-synthesis
+   * - dev
+     - final
+     - 85,572
+     - 0 (+41)
+     - 0
+     - -3
+     - 0
+     - 0
+     - 11,055
+     - 03-clock-tree, 04-first-route
+   * - r2
+     - place
+     - 78,071
+     - 0 (+11)
+     - 0
+     - -5
+     - not run
+     - not run
+     - 10,288
+     -
+   * - r3
+     - final
+     - 85,456
+     - 0 (+72)
+     - 0
+     - -2
+     - 0
+     - 0
+     - 11,057
+     - 04-first-route, 05-first-signoff
