@@ -49,7 +49,7 @@ something.
      - 0
      - 0
      - 11,055
-     - 03-clock-tree, 04-first-route
+     - 04-first-route
    * - r2
      - place
      - 78,071
