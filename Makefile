@@ -101,7 +101,7 @@ ci-model:
 	python3 -m pytest -q tests
 
 ci-function:
-	signoff run signoff/lce.toml --only lock,design,bench,mutants,goals -j $(NUM_THREADS) --out build/signoff/ci-function
+	signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants,goals -j $(NUM_THREADS) --out build/signoff/ci-function
 
 ci-early:
 	signoff run signoff/lce.toml --early $(PLACE) -j $(NUM_THREADS) --out build/signoff/ci-early
@@ -112,4 +112,4 @@ ci-floorplan:
 # Rebuild to GDS, run the whole sign-off, then the project's own checks
 signoff: $(FINAL)
 	signoff run signoff/lce.toml -j $(NUM_THREADS)
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks report-clock-tree

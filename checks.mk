@@ -94,3 +94,12 @@ check-scan:
 	  --work $(CHECKS_DIR)/scan --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS))
 
 include tests/checks/demo.mk
+
+# Insertion delay and skew of each clock tree at each corner
+.PHONY: report-clock-tree
+report-clock-tree:
+	@for corner in SS TT FF; do \
+	  env FLOW_HOME=$(FLOW_HOME) ODB=$(CHECK_ODB) SPEF_DIR=$(dir $(CHECK_SPEF)) SDC=$(CHECK_SDC) CORNER=$$corner \
+	    $(CHECK_OPENROAD) scripts/report_clock_tree.tcl | grep -v "^\[INFO" | tee $(CHECKS_DIR)/clock_tree_$$corner.txt; \
+	  grep -q "^report_clock_tree PASS" $(CHECKS_DIR)/clock_tree_$$corner.txt || exit 1; \
+	done

@@ -31,6 +31,7 @@ unless the row names another source. Run r3 was built from the RTL, bench and co
 | Lane register fanout | 24 loads | 11 loads (`make check-fanout`) | yes |
 | SLVT share | 28% of cells | 0.64% (`make check-slvt`) | yes |
 | Clock-pin slew at TT | 60 ps | 89 ps at 15 write-back flops | no |
+| Clock trees at SS | port registers within 5% or 30 ps of the mean | clk: 10,213 flops at 280 to 380 ps, 9 SRAMs at 218 to 378 ps; hclk: 179 flops at 118 to 125 ps (`make report-clock-tree`); port skew passes | yes |
 | Static IR drop | 3% per rail | 0.94% (6.5 mV), SRAM power as specified | yes |
 | Scan | 16 chains, balanced within one flop | 16 chains of 649 and 650 flops, every chain shifts (`make check-scan`) | yes |
 | Scan ports buffered | a buffer at every port | 19 scan ports without one | no |
