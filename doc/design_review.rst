@@ -134,7 +134,7 @@ run that covers it, and rows 14 to 18 were found later by reading the fixed plan
      - medium
      - The fabric is in reset while ``hresetn`` and its two-flop synchronized copy are both low.
        Release stays immediate, and the bridge's address and data registers have no reset.
-     - +test=fabric_reset
+     - +test=fabric_reset, signoff crossings (the fabric reset synchronizer)
    * - 18
      - A lost state word went unnoticed until the next frame and shifted the trap state of the rest
        of the frame.
