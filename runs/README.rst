@@ -70,3 +70,13 @@ something.
      - 0
      - 11,057
      - 04-first-route, 05-first-signoff
+   * - r4
+     - final
+     - 89,487
+     - 0 (+66)
+     - 0
+     - +7
+     - 0
+     - 0
+     - 11,354
+     - 06-hold-and-scan-ports

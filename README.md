@@ -17,24 +17,26 @@ east, and the two lanes between them.
 
 Figures come from the whole sign-off run (`signoff run signoff/lce.toml`) on run r3 of the flow,
 unless the row names another source. Run r3 was built from the RTL, bench and constraints of commit
-1668e70. Its flow scripts were those of that commit less three fixes that came out of this run
-(scan port buffers, clock gate upsizing, a 15 ps hold margin), which the next run takes up.
+1668e70, whose RTL is unchanged since. Its flow scripts were those of that commit less three fixes
+that came out of this run (scan port buffers, clock gate upsizing, a 15 ps hold margin). Run r4
+took up those fixes from the same floorplan, and sign-off then checked only slack, clocks,
+electrical rules, routing and LVS on it; the rows marked r4 come from that partial run.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 941 ps | +68.2 ps worst slack (func, SS) | yes |
-| Hold at FF, both modes | 0 ps or more | -1.7 ps on 3 of 21,293 endpoints | no |
+| Hold at FF, both modes | 0 ps or more | r3: -1.7 ps on 3 of 21,293 endpoints; r4: +7.4 ps | r4 yes |
 | Fabric clock | 4.0 ns, asynchronous | timed, crossings bounded to 0.941 ns | yes |
 | Throughput | 2.1 Gpixel/s or more | 2.1233 Gpixel/s (45,056 pixels in 22,546 cycles, `+test=workload`) | yes |
 | Latency | 19 cycles at most, identical | 17 cycles for all 26,534 pairs admitted while `st_out_tready` was high (`make check-latency`) | yes |
 | Stage balance | 94 ps | 68.5 ps, L3 76.1 ps to L9 144.7 ps (`make check-stage-balance`) | yes |
 | Lane register fanout | 24 loads | 11 loads (`make check-fanout`) | yes |
 | SLVT share | 28% of cells | 0.64% (`make check-slvt`) | yes |
-| Clock-pin slew at TT | 60 ps | 89 ps at 15 write-back flops | no |
+| Clock-pin slew at TT | 60 ps | 89 ps at 15 write-back flops in r3 and r4 | no |
 | Clock trees at SS | port registers within 5% or 30 ps of the mean | clk: 10,213 flops at 280 to 380 ps, 9 SRAMs at 218 to 378 ps; hclk: 179 flops at 118 to 125 ps (`make report-clock-tree`); port skew passes | yes |
 | Static IR drop | 3% per rail | 0.94% (6.5 mV), SRAM power as specified | yes |
 | Scan | 16 chains, balanced within one flop | 16 chains of 649 and 650 flops, every chain shifts (`make check-scan`) | yes |
-| Scan ports buffered | a buffer at every port | 19 scan ports without one | no |
+| Scan ports buffered | a buffer at every port | r3: 19 scan ports without one; r4: none | r4 yes |
 | Outline | 2.5:1, 54% starting utilization | 265.6 x 106.1 um core (2.503:1), 54.0% | yes |
 | Die area | | 267.8 x 108.3 um, 28,993 um2 | |
 | Cells | about 50,000 | 78,470 synthesized, 85,456 placed | over |
@@ -44,11 +46,13 @@ unless the row names another source. Run r3 was built from the RTL, bench and co
 
 ## Status
 
-The design is not signed off. The whole sign-off run on r3 ended SIGNOFF FAIL only because of
-the items in `signoff/pending` (hold at FF, clock slew at TT, scan port buffers, and the run record)
-and of pending rows for checks that have since passed. Every other check passed: bench, gate-level
-simulation, coverage, mutants, equivalence, RTL match, structure, crossings, placement, macros,
-grid, routing, power, IR drop, DRC, LVS, corners, parasitics, SDC, constraints and exceptions.
+The design is not signed off. The whole sign-off run on r3 failed on three items: hold at FF by
+1.7 ps, clock-pin slew at TT (89 ps against 60), and scan ports without buffers. Every other check
+passed: bench, gate-level simulation, coverage, mutants, equivalence, RTL match, structure,
+crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, SDC,
+constraints and exceptions. Run r4 closed hold and the scan port buffers. The clock slew at 15
+write-back flops stays open with its cause not yet found, and `signoff/pending` lists it with the
+unrecorded `runs/signoff.csv`. No whole sign-off run has been made on r4 yet.
 
 The RTL is frozen at commit 1668e70. The cell count is 57% over the planned 50,000, mainly in the
 lanes' carry-save multipliers, their per-stage parameter copies and the inverters that the
