@@ -86,3 +86,9 @@ load_ff = 4.0
 figure = "throughput_gpix_s"
 value = "bench_pixels * 1.0625 / bench_cycles"
 min = 2.1
+
+# Outline at RTL freeze: 2.5:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 28900
+max = 29100
