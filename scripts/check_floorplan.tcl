@@ -2,7 +2,7 @@
 
 # Targets of the specification
 set aspect_target 2.5
-set aspect_tolerance 0.02
+set aspect_tolerance 0.01
 set utilization_target 54.0
 set utilization_tolerance 1.0
 set channel_min 6.0

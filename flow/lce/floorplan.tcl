@@ -10,25 +10,16 @@ load_design $build_dir/synth/1_synth.v
 # Swap flops before sizing, so the core is sized for the scan netlist
 swap_scan_flops
 
-# Size the core from cell and macro area
+# Draw the fixed outline and report its starting utilization
 set figures [design_figures]
 set cell_area [dict get $figures cell_area_um2]
 set macro_area [dict get $figures macro_area_um2]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set row_height 0.27
-set site_width 0.054
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-set core_width [snap [expr {$core_area / $core_height}] $site_width]
-puts [format "Core %.1f x %.1f um from %.0f um2 of cells and %.0f um2 of macros at %.0f%%" \
-  $core_width $core_height $cell_area $macro_area [expr {100 * $target_utilization}]]
-
-# Place the core a few rows inside the die
-set margin [expr {4 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+lassign $core_box core_left core_bottom core_right core_top
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+puts [format "Core %.3f x %.3f um holds %.0f um2 of cells and %.0f um2 of macros at %.1f%%" \
+  [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+initialize_floorplan -site asap7sc7p5t -die_area [concat 0 0 $die_size] -core_area $core_box
 source $platform/openRoad/make_tracks.tcl
 
 # Separate tie cells from their loads
@@ -99,9 +90,7 @@ proc row_width {macros} {
 }
 
 # Place the west group: pixel buffer, then parameter memories
-set core_top [expr {$margin + $core_height}]
-set core_right [expr {$margin + $core_width}]
-lassign [place_macro_row $pixel $margin $core_top] west_end pixel_channels
+lassign [place_macro_row $pixel $core_left $core_top] west_end pixel_channels
 lassign [place_macro_row $parameter [expr {$west_end + $macro_gap}] $core_top] west_end parameter_channels
 
 # Place the write-back group at the east end, leaving a strip for the output registers
@@ -142,6 +131,7 @@ proc ports {args} {
 }
 
 # Keep each interface on its edge: inputs west, outputs east, fabric and test south
+lassign $die_size die_width die_height
 set middle_y [expr {$die_height / 2}]
 set middle_x [expr {$die_width / 2}]
 set_io_pin_constraint -pin_names [ports pix_in_*] -region left:$middle_y-$die_height

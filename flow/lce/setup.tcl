@@ -74,8 +74,11 @@ foreach flavour $flavours {
 }
 
 # Floorplan
-set target_utilization 0.54
-set aspect_ratio 2.5
+# The outline is that of the RTL freeze: a 2.5:1 core at 54% starting utilization of the
+# scan netlist, four rows inside the die. It stays fixed so that synthesis changes do not
+# move it.
+set die_size {267.786 108.270}
+set core_box {1.080 1.080 266.706 107.190}
 set macro_channel 7.0
 set macro_gap 1.0
 set lane_zone_width 70.0
