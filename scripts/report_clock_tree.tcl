@@ -47,20 +47,28 @@ if {[catch {
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
 
-  # Sort the clock pins of flops and macros by tree
+  # Sort the clock pins of flops, macros, clock gates and lockups by tree
   set groups [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
+  set slews [dict create]
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match SDF* $master] || [string match DFF* $master]} {
-      foreach clock [get_property $pin clocks] {
-        dict lappend groups "[get_full_name $clock] registers" [get_property $pin arrival_max_rise]
-      }
+      set kind registers
+    } elseif {[string match fakeram* $master]} {
+      set kind macros
+    } elseif {[string match ICG* $master]} {
+      set kind gates
+    } elseif {[string match DLL* $master]} {
+      set kind latches
+    } else {
+      continue
     }
-  }
-  foreach pin [get_pins -hierarchical */clk] {
-    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      foreach clock [get_property $pin clocks] {
-        dict lappend groups "[get_full_name $clock] macros" [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max]
+    foreach clock [get_property $pin clocks] {
+      set group "[get_full_name $clock] $kind"
+      dict lappend groups $group [get_property $pin arrival_max_rise]
+      if {![dict exists $slews $group] || $slew > [lindex [dict get $slews $group] 0]} {
+        dict set slews $group [list $slew [get_full_name $pin]]
       }
     }
   }
@@ -71,7 +79,8 @@ if {[catch {
   }
 
   # Print insertion delay and skew in ps
-  puts [format "%-6s %-16s %6s %9s %9s %9s %9s" corner tree sinks "min ps" "mean ps" "max ps" "skew ps"]
+  puts [format "%-6s %-16s %6s %9s %9s %9s %9s %9s" corner tree sinks "min ps" "mean ps" "max ps" \
+    "skew ps" "slew ps"]
   set rows 0
   dict for {group arrivals} $groups {
     set sorted [lsort -real $arrivals]
@@ -81,9 +90,15 @@ if {[catch {
     }
     set low [lindex $sorted 0]
     set high [lindex $sorted end]
-    puts [format "%-6s %-16s %6d %9.1f %9.1f %9.1f %9.1f" $corner $group [llength $arrivals] $low \
-      [expr {$sum / [llength $arrivals]}] $high [expr {$high - $low}]]
+    puts [format "%-6s %-16s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" $corner $group [llength $arrivals] \
+      $low [expr {$sum / [llength $arrivals]}] $high [expr {$high - $low}] \
+      [lindex [dict get $slews $group] 0]]
     incr rows
+  }
+
+  # Name the pin with the slowest edge of each tree
+  dict for {group entry} $slews {
+    puts [format "%-6s %-16s slowest clock edge %.1f ps at %s" $corner $group {*}$entry]
   }
   puts "report_clock_tree PASS: $rows trees reported at $corner"
 

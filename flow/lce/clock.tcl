@@ -33,9 +33,9 @@ foreach gate [find_instances ICGx1_*] {
 set buffers [list BUFx4_ASAP7_75t_$first_flavour BUFx8_ASAP7_75t_$first_flavour \
   BUFx12_ASAP7_75t_$first_flavour]
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_$first_flavour \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Hang each SRAM on the leaf buffer of its own clock nearest its pin
+# Find the leaf nets below a root
 proc tree_leaves {root_net} {
   set leaves {}
   set pending [list $root_net]
@@ -65,6 +65,11 @@ proc tree_leaves {root_net} {
   }
   return $leaves
 }
+# Give each SRAM a leaf buffer of its own beside its clock pin, fed from the net that
+# feeds the nearest register leaf
+# A 25 fF SRAM clock pin hung straight on a register leaf, 60 um away, slowed that leaf's
+# edges to 89 ps at TT on the registers it shares.
+set sram_index 0
 foreach entry $sram_clocks {
   lassign $entry pin root_net
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -78,7 +83,7 @@ foreach entry $sram_clocks {
       lassign [[$iterm getInst] getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
-        set best $leaf
+        set best [$iterm getInst]
         set best_distance $distance
       }
     }
@@ -86,9 +91,29 @@ foreach entry $sram_clocks {
   if {$best eq ""} {
     error "no clock leaf found for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts "SRAM [[$pin getInst] getName] clocked from [$best getName]"
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_${sram_index}]
+  set net [odb::dbNet_create $block clknet_sram_${sram_index}]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # Place the buffer in the channel that the pin faces
+  set width [[$best getMaster] getWidth]
+  set macro_box [[$pin getInst] getBBox]
+  if {$pin_x - [$macro_box xMin] > [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMax] + 1000}]
+  } else {
+    set x [expr {[$macro_box xMin] - $width - 1000}]
+  }
+  $buffer setLocation $x [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "SRAM [[$pin getInst] getName] clocked from [$buffer getName] on [$parent getName]"
+  incr sram_index
 }
+detailed_placement
+check_placement
 
 # Save the tree; repair runs in a fresh session that reads the SDC with the tree built
 # Reading the SDC a second time in one session crashed OpenSTA on the reference pins.
