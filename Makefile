@@ -27,9 +27,8 @@ FLOORPLAN = $(BUILD_DIR)/floorplan/2_floorplan.odb
 PLACE = $(BUILD_DIR)/place/3_place.odb
 CTS = $(BUILD_DIR)/cts/4_cts.odb
 ROUTE = $(BUILD_DIR)/route/5_route.odb
+ECO = $(BUILD_DIR)/eco/5_eco.odb
 FINAL = $(BUILD_DIR)/final/6_final.odb
-ECO = $(BUILD_DIR)/eco/7_eco.odb
-VIEWS = $(BUILD_DIR)/views/lce_slow.lib $(BUILD_DIR)/views/lce_fast.lib
 
 # Run a stage script and keep its log
 define run_stage
@@ -39,16 +38,15 @@ define run_stage
 	@grep -h "^stage=" $(LOG_DIR)/$(1).log || true
 endef
 
-.PHONY: synth floorplan place cts route final views eco ci-flow clean-flow
+.PHONY: synth floorplan place cts route eco final ci-flow clean-flow
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
 place: $(PLACE)
 cts: $(CTS)
 route: $(ROUTE)
-final: $(FINAL)
 eco: $(ECO)
-views: $(VIEWS)
+final: $(FINAL)
 
 $(SYNTH): $(RTL_FILES) flow/lce/synth.tcl flow/lce/setup.tcl
 	@mkdir -p $(@D) $(LOG_DIR) $(REPORT_DIR)
@@ -71,16 +69,15 @@ $(CTS): $(PLACE) flow/lce/clock.tcl flow/lce/clock_repair.tcl $(SETUP) $(CONSTRA
 $(ROUTE): $(CTS) flow/lce/route.tcl $(SETUP) $(CONSTRAINTS)
 	$(call run_stage,5_route,flow/lce/route.tcl)
 
-$(FINAL): $(ROUTE) flow/lce/finish.tcl flow/lce/gds.py scripts/report_fanout.tcl $(SETUP) $(CONSTRAINTS)
+# Repair timing on the extracted routed database, rerouting only the nets that change
+# ECO_SPEF names other parasitics to repair against, such as sign-off's, and ECO_HOLD_MARGIN
+# another hold margin in ps.
+$(ECO): $(ROUTE) flow/lce/eco.tcl flow/lce/eco_extract.tcl $(SETUP) $(CONSTRAINTS)
+	$(call run_stage,5_2_extract,flow/lce/eco_extract.tcl)
+	$(call run_stage,5_3_eco,flow/lce/eco.tcl)
+
+$(FINAL): $(ECO) flow/lce/finish.tcl flow/lce/gds.py scripts/report_fanout.tcl $(SETUP) $(CONSTRAINTS)
 	$(call run_stage,6_final,flow/lce/finish.tcl)
-
-# Liberty at each corner, and the LEF abstract
-$(BUILD_DIR)/views/lce_%.lib: $(FINAL) flow/lce/views.tcl $(SETUP) $(CONSTRAINTS)
-	$(call run_stage,views_$*,flow/lce/views.tcl,VIEW_CORNER=$*)
-
-# Timing repair on the routed database, with sign-off's SPEF when ECO_SPEF is set
-$(ECO): $(FINAL) flow/lce/eco.tcl $(SETUP) $(CONSTRAINTS)
-	$(call run_stage,7_eco,flow/lce/eco.tcl)
 
 # Synthesis through global placement, with the checks that CI holds the flow to
 ci-flow: $(PLACE) flow/lce/check.tcl
@@ -92,6 +89,8 @@ clean-flow:
 
 # Continuous integration and sign-off
 include checks.mk
+-include formal.mk
+-include handoff.mk
 
 .PHONY: ci ci-model ci-function ci-early ci-floorplan signoff
 
@@ -109,7 +108,10 @@ ci-early:
 ci-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# Rebuild to GDS, run the whole sign-off, then the project's own checks
+# Rebuild to GDS, run the whole sign-off, then the project's own checks and the hand-off
+# views; SIGNOFF_FLAGS takes --record or --release
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL)
-	signoff run signoff/lce.toml -j $(NUM_THREADS)
+	signoff run signoff/lce.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks report-clock-tree
+	$(MAKE) --no-print-directory handoff

@@ -6,13 +6,13 @@ source $flow_dir/lib/flow.tcl
 source $flow_dir/../scripts/report_stages.tcl
 
 set ::clock_tree_built 1
-load_design $build_dir/final/6_final.odb func
+load_design $build_dir/route/5_route.odb func
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Time on extracted parasitics, sign-off's when given
-set spef $build_dir/final/6_final.spef
-if {[info exists ::env(ECO_SPEF)]} {
+# Time on the extracted parasitics, sign-off's when given
+set spef $build_dir/eco/5_route.spef
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   set spef $::env(ECO_SPEF)
 }
 foreach scene [get_scenes] {
@@ -39,6 +39,9 @@ foreach inst [$block getInsts] {
 # of paths that already pass.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 detailed_placement
 foreach inst $locked {
@@ -58,6 +61,25 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+dict for {name master} $masters {
+  if {[$block findInst $name] eq "NULL"} {
+    incr changed
+  }
+}
+puts "The ECO added, resized or removed $changed cells"
+file mkdir $build_dir/eco
+if {$changed == 0} {
+  file copy -force $build_dir/route/5_route.odb $build_dir/eco/5_eco.odb
+  record_run eco [dict merge [design_figures] $before [dict create eco_cells 0 eco_nets 0]]
+  exit
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -95,18 +117,9 @@ for {set attempt 1} {1} {incr attempt} {
 }
 set violations [detailed_route_num_drvs]
 
-# Fill again and check
-filler_placement $fill_cells
+# Connect the supplies of added cells and save
 global_connect
 check_placement
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir $build_dir/eco
-write_spef $build_dir/eco/7_eco.spef
-foreach scene [get_scenes] {
-  read_spef -corner $scene $build_dir/eco/7_eco.spef
-}
-set stages [report_stages $report_dir/eco_stages.txt]
-write_db $build_dir/eco/7_eco.odb
-write_def $build_dir/eco/7_eco.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/eco/7_eco.v
-record_run eco [dict merge [design_figures] [timing_figures] $stages [dict create drc $violations]]
+write_db $build_dir/eco/5_eco.odb
+record_run eco [dict merge [design_figures] $before \
+  [dict create eco_cells $changed eco_nets [dict size $touched] drc $violations]]

@@ -7,7 +7,7 @@ source $flow_dir/../scripts/report_stages.tcl
 source $flow_dir/../scripts/report_fanout.tcl
 
 set ::clock_tree_built 1
-load_design $build_dir/route/5_route.odb func
+load_design $build_dir/eco/5_eco.odb func
 
 # Fill every row and connect the new cells
 filler_placement $fill_cells
