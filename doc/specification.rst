@@ -7,7 +7,7 @@ The lag correction engine (``lce``) removes detector lag and ghosting from the p
 arrives together with the trap state of both pixels, read back from DRAM. The block subtracts the
 charge that three trap classes release, fills the traps again from the corrected signal, and sends
 the corrected pair east to the image chain and the updated state east to the memory fabric. It is
-one flat ASAP7 block of about 50,000 placed cells and nine SRAM macros, clocked at 1.0625 GHz
+one flat ASAP7 block of about 78,000 synthesized cells and nine SRAM macros, clocked at 1.0625 GHz
 (941 ps). There is one instance per chip.
 
 The ports, the registers and the outcome wherever two requests meet are given in *Lag correction
@@ -70,6 +70,34 @@ the region parameters through an AHB-Lite slave on its own clock.
 The lane count is the parameter ``LANES``, which is 2. Three lanes are not supported, because a
 group of three pixels can straddle two region columns (pixels 255 to 257) and a row end (4,096 is
 not a multiple of 3), and no 256-word macro is 48 bits wide.
+
+The early estimate of 50,000 cells is corrected to about 78,000 synthesized cells. Two lanes are
+the setting nearest the estimate, since the size moves in whole lanes of about 26,500 cells. The
+first synthesis of the complete RTL (run r1) gave this breakdown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Cells
+     - Share
+   * - Two lanes, 26,538 cells each when synthesized alone
+     - 53,076
+     - 68%
+   * - Aligner, buffers, parameter fetch, write-back, registers and bridge
+     - 24,451
+     - 32%
+   * - Whole block with ``LANES`` = 2
+     - 77,527
+     -
+   * - Whole block with ``LANES`` = 3, estimated by adding one lane
+     - about 104,000
+     -
+
+About 2,100 cells of each lane are inverters between delay-line flops, because the library's flop
+has only an inverted output. Nothing is padded or cut to meet the estimate, and the sign-off
+ceiling of 100,000 placed cells holds with two lanes.
 
 
 Arithmetic
@@ -506,6 +534,15 @@ maximum delay of at most 0.941 ns, without clock latency and without a hold chec
 the one ``scan_clk`` makes those crossings same-clock paths, so hold is repaired in both modes and
 the maximum-delay bound leaves room for the added buffers.
 
+The tree of ``clk`` is built for the registers and clock gates alone, with BUFx4 to BUFx12 buffers
+and wires estimated on M5. The SRAM clock pins are taken off the net while the tree is built,
+because the builder would otherwise clock them on a branch of their own well ahead of their
+registers. Each SRAM then gets a leaf buffer of its own in the channel that its pins face, fed from
+the net that feeds the nearest register leaf. An SRAM clock pin loads 25 fF, so one hung directly
+on a register leaf slowed that leaf's edges beyond the clock-pin slew limit of 60 ps at TT. The
+tree is built without the builder's dummy load cells. Leaving them out kept the spread of register
+arrivals unchanged and took about 1,600 cells, most of them hold buffers, out of the block.
+
 
 Scan
 ====
@@ -553,11 +590,36 @@ hold at every corner.
 Floorplan
 =========
 
-The outline is a rectangle of 2.5:1 with its long axis east-west, at 54% starting utilization. With
-the macros' 4,916 um2 and an estimated 6,500 um2 of cells (about 7,500 scan flops at 0.36 um2 and
-the rest at about 0.09 um2), the core needs 11,416 / 0.54 = 21,140 um2, which is about 230 x 92 um.
-The area of the first synthesis replaces the estimate in the same formula. The scripts find macros
-and pins by query and place them relative to the edges, so a new outline needs no edit.
+The outline is a rectangle of 2.5:1 with its long axis east-west, at 54% starting utilization. The
+plan's estimate of 6,500 um2 of cells gave a core of about 230 x 92 um. The first synthesis replaced
+that estimate, and the outline was then fixed at the RTL freeze, so that later synthesis or scan
+changes cannot move the outline that chip integration plans around.
+
+The freeze's scan netlist has 10,307 um2 of cells (run r3, before placement), and the nine macros take 4,916 um2. At 54% the
+core needs (10,307 + 4,916) / 0.54 = 28,190 um2. At 2.5:1 that is 106.2 um tall, which is 393 rows
+of 0.27 um (106.110 um), and the width is 4,919 sites of 0.054 um (265.626 um). The die adds four
+rows (1.080 um) on every side for the pins and the grid's edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Size
+     - Figure
+   * - Core
+     - 265.626 x 106.110 um, from (1.080, 1.080)
+     - 2.503:1, 28,186 um2
+   * - Die
+     - 267.786 x 108.270 um, from (0, 0)
+     - 28,993 um2
+   * - Starting utilization
+     - 15,223 um2 in the core
+     - 54.0%
+
+The flow draws exactly this outline (``die_size`` and ``core_box`` in ``flow/lce/setup.tcl``). The
+floorplan check fails when the starting utilization leaves 54% by more than one point or the aspect
+leaves 2.5:1 by more than 1%. Macros and pins are found by query and placed relative to the edges.
 
 .. list-table::
    :header-rows: 1
@@ -567,14 +629,14 @@ and pins by query and place them relative to the edges, so a new outline needs n
      - x range, about
      - Contents
    * - West
-     - 0 to 95 um
+     - 1 to 84 um
      - North, the pixel-buffer banks and then the three parameter memories. South, the input
        registers, the aligner and the parameter registers.
    * - Middle
-     - 95 to 165 um
+     - 84 to 192 um
      - Both lanes, full height and under the macros' south side
    * - East
-     - 165 to 230 um
+     - 192 to 267 um
      - North, the write-back banks. South, the write-back control and the output registers.
    * - South strip
      - Under the west zone
@@ -583,8 +645,8 @@ and pins by query and place them relative to the edges, so a new outline needs n
 A macro is 42 um tall, about half the core, so two macros never share an x position. All nine stand
 flush against the north edge. Macros that share a channel face each other, one in R0 and one in MY,
 across a channel at least 6 um wide that opens south into the logic, and the hold buffers on their
-pins are placed there. The east zone is the tightest. Its four macros and two channels take about
-62 um of its 65 um.
+pins are placed there. The east zone is the tightest. Its four macros and two channels take
+65 um of its 75 um, and the 10 um strip east of them holds the output registers.
 
 .. list-table::
    :header-rows: 1
@@ -740,7 +802,7 @@ Budgets and measurements
      - Budget
      - Measured by
    * - Cells
-     - About 50,000 placed, at most 100,000
+     - About 78,000 synthesized (the early estimate was 50,000), at most 100,000 placed
      - Sign-off and flow reports, first synthesis
    * - Stage logic
      - About 715 ps after uncertainty, OCV, clock-to-output and setup
