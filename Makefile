@@ -90,7 +90,7 @@ clean-flow:
 # Continuous integration and sign-off
 include checks.mk
 -include formal.mk
--include handoff.mk
+include handoff.mk
 
 .PHONY: ci ci-model ci-function ci-early ci-floorplan signoff
 

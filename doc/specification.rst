@@ -663,7 +663,9 @@ pins are placed there. The east zone is the tightest. Its four macros and two ch
    * - East, south half
      - ``pix_out_*``
    * - South, under the register interface
-     - AHB-Lite, ``hclk``, ``hresetn`` and scan
+     - AHB-Lite (``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``,
+       ``hrdata``, ``hreadyout``, ``hresp``), ``hclk``, ``hresetn`` and scan (``scan_in``,
+       ``scan_out``, ``scan_en``)
    * - South, middle
      - ``clk`` and ``rst_n``
 
