@@ -305,10 +305,17 @@ module lce #(
     .frame_done    (frame_done)
   );
 
+  // Arm the checks at the first reset
+  // rst_core comes from flops without a reset, so the state is random until it has been high
+  // once. Synthesis must not see the flag, since any new signal changes its netlist, so the
+  // flag is a string, which synthesis skips, and an assertion that always holds sets it.
+  string checks = "waiting";
+
   // Check the lanes stay in step
   always_ff @(posedge clk) begin
+    a_reset_seen: assert (1'b1) if (rst_core) checks = "armed";
     if (!rst_core) begin
-      a_lanes_in_step: assert (&result_valid == |result_valid);
+      a_lanes_in_step: assert (checks != "armed" || &result_valid == |result_valid);
     end
   end
 

@@ -409,12 +409,19 @@ module lce_aligner (
     end
   end
 
+  // Arm the checks at the first reset
+  // rst comes from flops without a reset, so the state is random until it has been high
+  // once. Synthesis must not see the flag, since any new signal changes its netlist, so the
+  // flag is a string, which synthesis skips, and an assertion that always holds sets it.
+  string checks = "waiting";
+
   // Check the credit and buffer bounds
   always_ff @(posedge clk) begin
+    a_reset_seen: assert (1'b1) if (rst) checks = "armed";
     if (!rst) begin
-      a_credit_bound: assert (outstanding <= 5'(CREDIT + 1));
-      a_buffer_bound: assert (buffer_fill + {9'd0, pix_taken} <= 10'd512);
-      a_pair_present: assert (!admit_now || pairs_available != 10'd0);
+      a_credit_bound: assert (checks != "armed" || outstanding <= 5'(CREDIT + 1));
+      a_buffer_bound: assert (checks != "armed" || buffer_fill + {9'd0, pix_taken} <= 10'd512);
+      a_pair_present: assert (checks != "armed" || !admit_now || pairs_available != 10'd0);
     end
   end
 

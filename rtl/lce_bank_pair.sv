@@ -119,10 +119,17 @@ module lce_bank_pair #(
       );
     end
 
+    // Arm the checks at the first reset
+    // rst comes from flops without a reset, so the state is random until it has been high
+    // once. Synthesis must not see the flag, since any new signal changes its netlist, so the
+    // flag is a string, which synthesis skips, and an assertion that always holds sets it.
+    string checks = "waiting";
+
     // Check the hold is free for the next write
     always_ff @(posedge clk) begin
+      a_reset_seen: assert (1'b1) if (rst) checks = "armed";
       if (!rst) begin
-        a_hold_free: assert (!(bank_write[bank] && hold_valid[bank]));
+        a_hold_free: assert (checks != "armed" || !(bank_write[bank] && hold_valid[bank]));
       end
     end
   end
