@@ -89,18 +89,20 @@ clean-flow:
 
 # Continuous integration and sign-off
 include checks.mk
--include formal.mk
+include formal.mk
 include handoff.mk
 
-.PHONY: ci ci-model ci-function ci-early ci-floorplan signoff
+.PHONY: ci ci-model ci-function ci-formal ci-early ci-floorplan signoff
 
-ci: ci-model ci-function ci-flow ci-early ci-floorplan
+ci: ci-model ci-function ci-formal ci-flow ci-early ci-floorplan
 
 ci-model:
 	python3 -m pytest -q tests
 
 ci-function:
 	signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants,goals -j $(NUM_THREADS) --out build/signoff/ci-function
+
+ci-formal: prove-mutants check-random-start
 
 ci-early:
 	signoff run signoff/lce.toml --early $(PLACE) -j $(NUM_THREADS) --out build/signoff/ci-early

@@ -3,7 +3,8 @@ Design review
 =============
 
 Each row is a case that failed in the plan before design work, with its severity, its fix and the
-run that covers it, and rows 14 to 18 were found later by reading the fixed plan.
+run that covers it. Rows 14 to 18 were found later by reading the fixed plan, and rows 19 and 20
+in verification.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +143,19 @@ run that covers it, and rows 14 to 18 were found later by reading the fixed plan
      - ``st_in_tlast`` marks the last state word of each row and is checked against the position,
        so the error is caught by the end of its row.
      - +test=framing
+   * - 19
+     - A mutant that inverts the load enable of the parameter fetch's request registers
+       (``rtl/lce_param_fetch.sv``, line 85) survives every bench run.
+     - low
+     - None in the design. The mutant is equivalent while the bridge holds the ``cfg_*`` fields
+       from before ``cfg_request`` until ``cfg_done``, and no stimulus within the specification
+       breaks that protocol. It is proved equivalent under the protocol, and the bridge is proved
+       to keep the protocol.
+     - ``make prove-mutants`` (``tests/formal/README.rst``)
+   * - 20
+     - From a random start state the RTL assertions fired at time 0, because the core reset comes
+       from flops without a reset and is low before it has been high once.
+     - low
+     - Each assertion is armed by the first reset that its block sees. Synthesis skips the flag,
+       so the netlist is unchanged.
+     - ``make check-random-start`` (11 runs, 5 seeds each)
