@@ -548,8 +548,8 @@ Scan
 ====
 
 Scan is full and is inserted by the flow on 16 chains, balanced to within one flop, with
-``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en``. About 7,500 scan flops give chains of about
-470 flops, a load of about 4.7 us at 100 MHz. A chain that passes between the ``clk`` and ``hclk``
+``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en``. The 10,392 scan flops give chains of 649 and
+650 flops, a load of 6.5 us at 100 MHz. A chain that passes between the ``clk`` and ``hclk``
 trees does so through a lockup latch. Clock gates are ICG cells inside ``lce_clock_gate`` with
 their test enable on ``scan_en``, so every flop shifts, and the lane stages are gated by their valid
 bits. In the RTL ``scan_out`` is tied low and ``scan_en`` drives only the test enables.

@@ -80,3 +80,33 @@ something.
      - 0
      - 11,354
      - 06-hold-and-scan-ports
+   * - r5dev
+     - cts
+     - 88,353
+     - 0 (+24)
+     - 0
+     - +14
+     - not run
+     - not run
+     - 11,261
+     - 07-sram-clock-leaves
+   * - r5nd
+     - cts
+     - 86,733
+     - 0 (+30)
+     - 0
+     - +15
+     - not run
+     - not run
+     - 11,093
+     - 07-sram-clock-leaves
+   * - r5
+     - final
+     - 87,688
+     - 0 (+39)
+     - 0
+     - +6
+     - 0
+     - 0
+     - 11,173
+     - 07-sram-clock-leaves
