@@ -99,8 +99,9 @@ ci: ci-model ci-function ci-formal ci-flow ci-early ci-floorplan
 ci-model:
 	python3 -m pytest -q tests
 
+# Leave out the goals, which need the die area of a routed database, so only whole runs judge them
 ci-function:
-	signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants,goals -j $(NUM_THREADS) --out build/signoff/ci-function
+	signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci-function
 
 ci-formal: prove-mutants check-random-start
 
