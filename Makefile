@@ -113,6 +113,7 @@ ci-floorplan:
 
 # Rebuild to GDS, run the whole sign-off, then the project's own checks and the hand-off
 # views; SIGNOFF_FLAGS takes --record or --release
+# Sign-off refuses the two flags in one run, so a release records its figures first.
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL)
 	signoff run signoff/lce.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)

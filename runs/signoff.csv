@@ -1,0 +1,17 @@
+name,figure,value
+lce,bench_cycles,22546
+lce,bench_pixels,45056
+lce,cell_area_um2,11173.3
+lce,core_area_um2,28185.6
+lce,die_area_um2,28993.2
+lce,excepted_endpoints,258
+lce,exceptions,8
+lce,hold_slack_ns,0.006277
+lce,max_delays_ns,0.941
+lce,period_ns,0.941
+lce,power_mw,100.668
+lce,setup_slack_ns,0.040261
+lce,synth_cells,78470
+lce,throughput_gpix_s,2.1233
+lce,timed_endpoints,43078
+lce,wire_length_um,370680
