@@ -10,9 +10,10 @@ and 16 scan chains use the south edge. This note is for you if you place the blo
 function and the timing rules are in *Lag correction engine specification*, and every port and
 register is in *Lag correction engine interface*.
 
-Each figure below names the flow run that produced it. The views described here come from run r5 of
-the flow, built with ``make handoff BUILD_DIR=build/flow/r5``. The block is not yet signed off, and
-the README lists the open items.
+Each figure below names the flow run that produced it. Release 1.0 is run rel1, a clean rebuild
+of commit 718b141 that passed sign-off. Run r5 was built from the same flow in the working tree, and
+its final netlist and DEF are identical to rel1's byte for byte, so a figure of run r5 holds for
+the release as well.
 
 
 Hand-off views
@@ -20,7 +21,7 @@ Hand-off views
 
 ``make handoff`` writes the views of one final database into ``handoff/`` beside it, which is
 ``build/lce/handoff/`` by default. Set ``BUILD_DIR`` to take another run, as in
-``make handoff BUILD_DIR=build/flow/r5``. No view is kept in the repository.
+``make handoff BUILD_DIR=build/flow/r5``, or run ``make signoff``, which builds the views last. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1

@@ -110,3 +110,33 @@ something.
      - 0
      - 11,173
      - 07-sram-clock-leaves
+   * - ecotest
+     - eco
+     - 89,487
+     - 0 (+66)
+     - 0
+     - +7
+     - 0
+     - not run
+     - 11,354
+     - 08-release
+   * - rel1
+     - final
+     - 87,688
+     - 0 (+39)
+     - 0
+     - +6
+     - 0
+     - 0
+     - 11,173
+     - 08-release
+   * - ecotest5
+     - eco, detailed route stopped
+     - 87,706
+     - 0 (+39)
+     - 0
+     - +6 before repair
+     - 0
+     - stopped (DRT-1231)
+     - not measured
+     - 08-release

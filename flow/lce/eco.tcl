@@ -48,11 +48,31 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Drop the wires of nets whose pins are new or resized, so the router redoes them
+# Drop the wires of nets whose pins are new or resized, and of the cells beside them, so the
+# router redoes them
+# A new cell can take the only access point of a neighbour's pin, and the router then stops
+# with DRT-1231 on a net that was not touched.
 set touched [dict create]
+set boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - 1000}] [$box yMin] [expr {[$box xMax] + 1000}] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      set near 1
+      break
+    }
+  }
+  if {!$near || [[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -78,6 +98,10 @@ puts "The ECO added, resized or removed $changed cells"
 file mkdir $build_dir/eco
 if {$changed == 0} {
   file copy -force $build_dir/route/5_route.odb $build_dir/eco/5_eco.odb
+
+  # Date the copy now, since the copy keeps only whole seconds of the source's time and make
+  # would then take it for older than the routed database
+  file mtime $build_dir/eco/5_eco.odb [clock seconds]
   record_run eco [dict merge [design_figures] $before [dict create eco_cells 0 eco_nets 0]]
   exit
 }

@@ -9,16 +9,19 @@ scan on 16 chains.
 
 ![Layout of lce, coloured by unit](doc/images/lce_layout.png)
 
-The picture shows the final layout of run r5, drawn by `make picture` (`scripts/draw_layout.py`).
+The picture shows the final layout of release 1.0 (run rel1), drawn by `make picture`
+(`scripts/draw_layout.py`).
 The nine macros stand flush against the north edge: the pixel buffer and parameter memories in the
 west, the write-back banks in the east. The two lanes fill the middle and the south, and the aligner
 and register interface sit near their pins on the west and south edges.
 
 ## Targets and results
 
-Every figure comes from the whole sign-off run on run r5 of the flow (`runs/07-sram-clock-leaves.rst`)
-unless the row names another source, and the project's own checks ran on the same database. Run r5
-was built with the flow of commit 19c2b57 from the netlist of the frozen RTL.
+Every figure comes from run rel1 unless the row names another source: `make signoff` from a clean
+checkout of release 1.0 (commit 718b141, tag `v1.0`) in an empty build folder, with its whole
+sign-off run (`signoff run signoff/lce.toml --record`, SIGNOFF PASS) and the project's own checks on
+the same database (`runs/08-release.rst`). Run r5 of the working tree gave the same netlist, layout
+and figures (`runs/07-sram-clock-leaves.rst`).
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
@@ -49,11 +52,23 @@ or cut to meet the estimate. The specification gives the breakdown under "Data f
 
 ## Status
 
-Run r5 closed the last open class, the clock-pin slew at TT, by giving each SRAM a clock leaf of
-its own. Its whole sign-off run passed every check, and failed only on the two pending rows that the
-fix made obsolete, which are now removed. `runs/signoff.csv` is not yet recorded, so the block is
-not yet signed off. That takes a whole run with `--record` on a database that `make signoff`
-rebuilds from a clean checkout.
+Release 1.0 is commit 718b141 (tag `v1.0`), and the block is signed off. A clean checkout of it
+rebuilt every result in run rel1, to GDS with the ECO stage and the hand-off views. Its sign-off run
+with `--record` ended `SIGNOFF PASS lce: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, and the run with the release bars (`--release`) ended
+`SIGNOFF PASS lce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `signoff/pending` holds no open item, and
+`runs/signoff.csv` holds the recorded figures.
+
+Closed in this release: the clock-pin slew at TT, which fell from 89.1 ps to 32.9 ps once each
+SRAM got a clock leaf of its own; the fixed outline of the RTL freeze; the clock tree without dummy
+loads; the ECO stage between routing and finishing; the proof of the last surviving mutant; the
+assertions from a random start; and the hand-off views with their check.
+
+Still open, with no effect on the released database: the ECO stage has not yet completed a
+reroute. On rel1 it found nothing to repair. A trial on the routed database with a 12 ps hold margin
+(run ecotest5) added 18 hold buffers and then stopped in detailed routing on a pin without an access
+point (`runs/08-release.rst`). Commits after 718b141 change only CI's function step, the ECO script,
+records and documents.
 
 The RTL is frozen at commit 1668e70. Since then only assertions have changed, so that they hold from
 a random start state, and the synthesized netlist is unchanged. Timing figures that touch the SRAMs
