@@ -10,8 +10,7 @@ scan on 16 chains.
 ![Layout of lce, coloured by unit](doc/images/lce_layout.png)
 
 The picture shows the final layout of release 1.0 (run rel1), drawn by `make picture`
-(`scripts/draw_layout.py`).
-The nine macros stand flush against the north edge: the pixel buffer and parameter memories in the
+(`scripts/draw_layout.py`). The nine macros stand flush against the north edge: the pixel buffer and parameter memories in the
 west, the write-back banks in the east. The two lanes fill the middle and the south, and the aligner
 and register interface sit near their pins on the west and south edges.
 
@@ -42,7 +41,7 @@ and figures (`runs/07-sram-clock-leaves.rst`).
 | Die area | 28,900 to 29,100 um2 | 267.786 x 108.270 um, 28,993 um2 | yes |
 | Cells | about 78,000 synthesized (corrected from 50,000), at most 100,000 placed | 78,470 synthesized, 87,688 placed | yes |
 | DRC, LVS, routing | no error beyond a stock block's | clean | yes |
-| Coverage, mutants | 90%, 85% and 70% | 100% lines, 98.4% branches, 100% and 95% of mutants | yes |
+| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | yes |
 | Power | | 100.7 mW at TT on the workload, 56.9 mW of it SRAM (estimate) | |
 
 The planned size of 50,000 cells was an early estimate. Two lanes are the setting nearest it, since
@@ -56,8 +55,8 @@ Release 1.0 is commit 718b141 (tag `v1.0`), and the block is signed off. A clean
 rebuilt every result in run rel1, to GDS with the ECO stage and the hand-off views. Its sign-off run
 with `--record` ended `SIGNOFF PASS lce: 28 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults, record`, and the run with the release bars (`--release`) ended
-`SIGNOFF PASS lce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `signoff/pending` holds no open item, and
-`runs/signoff.csv` holds the recorded figures.
+`SIGNOFF PASS lce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+`signoff/pending` holds no open item, and `runs/signoff.csv` holds the recorded figures.
 
 Closed in this release: the clock-pin slew at TT, which fell from 89.1 ps to 32.9 ps once each
 SRAM got a clock leaf of its own; the fixed outline of the RTL freeze; the clock tree without dummy
@@ -68,7 +67,9 @@ Still open, with no effect on the released database: the ECO stage has not yet c
 reroute. On rel1 it found nothing to repair. A trial on the routed database with a 12 ps hold margin
 (run ecotest5) added 18 hold buffers and then stopped in detailed routing on a pin without an access
 point (`runs/08-release.rst`). Commits after 718b141 change only CI's function step, the ECO script,
-records and documents.
+records and documents. The function step of 718b141 fails in CI, because it ran the goals, and the
+locked die-area goal needs a routed database that CI does not build. Whole sign-off runs judge the
+goals.
 
 The RTL is frozen at commit 1668e70. Since then only assertions have changed, so that they hold from
 a random start state, and the synthesized netlist is unchanged. Timing figures that touch the SRAMs
