@@ -541,7 +541,8 @@ registers. Each SRAM then gets a leaf buffer of its own in the channel that its 
 the net that feeds the nearest register leaf. An SRAM clock pin loads 25 fF, so one hung directly
 on a register leaf slowed that leaf's edges beyond the clock-pin slew limit of 60 ps at TT. The
 tree is built without the builder's dummy load cells. Leaving them out kept the spread of register
-arrivals unchanged and took about 1,600 cells, most of them hold buffers, out of the block (runs
+arrivals unchanged and took 1,620 cells out of the block, the 1,147 dummy loads and about 470 hold
+buffers (runs
 r5dev and r5nd in ``runs/07-sram-clock-leaves.rst``).
 
 
