@@ -542,8 +542,7 @@ the net that feeds the nearest register leaf. An SRAM clock pin loads 25 fF, so 
 on a register leaf slowed that leaf's edges beyond the clock-pin slew limit of 60 ps at TT. The
 tree is built without the builder's dummy load cells. Leaving them out kept the spread of register
 arrivals unchanged and took 1,620 cells out of the block, the 1,147 dummy loads and about 470 hold
-buffers (runs
-r5dev and r5nd in ``runs/07-sram-clock-leaves.rst``).
+buffers (runs r5dev and r5nd in ``runs/07-sram-clock-leaves.rst``).
 
 
 Scan
