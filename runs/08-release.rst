@@ -89,6 +89,7 @@ The router works over the whole block on every attempt, at about 26.7 GB and 10 
 iteration, however few nets changed. It stopped in its second iteration each time, on the scan
 pin of a flop whose net had not been touched, and a different pin on each attempt. An earlier
 trial without the 1 um neighbourhood stopped on the same SE pin. Rerouting the stopped pin's net, as
-the script does, did not help, so the cause is not yet known. The reroute path of the ECO stage is
+the script does, did not help, so the cause is not yet known. The third attempt was stopped by hand
+during pin access, to free the machine for CI. The reroute path of the ECO stage is
 therefore unproven, and it stays open. It does not affect release 1.0, whose ECO stage changed
 nothing.
