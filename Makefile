@@ -69,12 +69,28 @@ $(CTS): $(PLACE) flow/lce/clock.tcl flow/lce/clock_repair.tcl $(SETUP) $(CONSTRA
 $(ROUTE): $(CTS) flow/lce/route.tcl $(SETUP) $(CONSTRAINTS)
 	$(call run_stage,5_route,flow/lce/route.tcl)
 
-# Repair timing on the extracted routed database, rerouting only the nets that change
+# Repair timing on the extracted routed database, rerouting only the nets that change while
+# every other wire is held
 # ECO_SPEF names other parasitics to repair against, such as sign-off's, and ECO_HOLD_MARGIN
 # another hold margin in ps.
-$(ECO): $(ROUTE) flow/lce/eco.tcl flow/lce/eco_extract.tcl $(SETUP) $(CONSTRAINTS)
+# The check after routing releases any held net that a rerouted wire violates, and the next of
+# up to ECO_ATTEMPTS attempts reroutes it as well.
+ECO_ATTEMPTS ?= 3
+$(ECO): $(ROUTE) flow/lce/eco.tcl flow/lce/eco_extract.tcl flow/lce/eco_route.tcl \
+    flow/lce/eco_check.tcl $(SETUP) $(CONSTRAINTS)
 	$(call run_stage,5_2_extract,flow/lce/eco_extract.tcl)
 	$(call run_stage,5_3_eco,flow/lce/eco.tcl)
+	@for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  echo "Running 5_4_eco_route, attempt $$attempt"; \
+	  $(OPENROAD) flow/lce/eco_route.tcl > $(LOG_DIR)/5_4_eco_route_$$attempt.log 2>&1 || \
+	    { tail -30 $(LOG_DIR)/5_4_eco_route_$$attempt.log; exit 1; }; \
+	  if $(OPENROAD) flow/lce/eco_check.tcl > $(LOG_DIR)/5_5_eco_check_$$attempt.log 2>&1; then \
+	    grep -h "^stage=" $(LOG_DIR)/5_5_eco_check_$$attempt.log || true; \
+	    exit 0; \
+	  fi; \
+	  tail -30 $(LOG_DIR)/5_5_eco_check_$$attempt.log; \
+	done; \
+	echo "The ECO check failed after $(ECO_ATTEMPTS) attempts"; exit 1
 
 $(FINAL): $(ECO) flow/lce/finish.tcl flow/lce/gds.py scripts/report_fanout.tcl $(SETUP) $(CONSTRAINTS)
 	$(call run_stage,6_final,flow/lce/finish.tcl)

@@ -21,20 +21,35 @@ foreach scene [get_scenes] {
 set before [timing_figures]
 puts "Before the ECO: $before"
 
-# Keep the placed cells where they are, so that only new and resized cells move
+# Take out any fill, so that new cells find room
 remove_fillers
 set block [ord::get_db_block]
-set locked {}
+
+# Note each cell's master and place and each net's pins, to find afterwards what changed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set masters [dict create]
+set places [dict create]
+set nets_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
   }
 }
 
-# Repair on the extracted parasitics and reroute the touched nets
+# Repair on the extracted parasitics
 # Fresh estimates would read slacks that the extraction does not show, and buffer thousands
 # of paths that already pass.
 global_route -start_incremental
@@ -43,45 +58,103 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   set eco_hold_margin $::env(ECO_HOLD_MARGIN)
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+
+# Legalize with every unchanged cell locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]
+      || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Drop the wires of nets whose pins are new or resized, and of the cells beside them, so the
-# router redoes them
-# A new cell can take the only access point of a neighbour's pin, and the router then stops
-# with DRT-1231 on a net that was not touched.
+# Drop the wires of every net whose pins changed, and of every net on a cell that is new,
+# resized or moved, so that the router redoes them; every other wire stays as it is
 set touched [dict create]
-set boxes {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set cell_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient]]} {
     continue
   }
   set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - 1000}] [$box yMin] [expr {[$box xMax] + 1000}] [$box yMax]]
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near 0
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      set near 1
-      break
-    }
-  }
-  if {!$near || [[$inst getMaster] isBlock]} {
-    continue
-  }
+  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
   }
 }
+
+# Drop as well the wires that cross such a cell on M1 to M3, where its pins are reached
+# A held wire over a new pin can leave the router a short that it cannot mend.
+set paths [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set crossing 0
+foreach net [$block getNets] {
+  if {[llength $cell_boxes] == 0} {
+    break
+  }
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
+      || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set hit 0
+  $paths begin [$net getWire]
+  while {!$hit && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M1 M2 M3}} {
+        continue
+      }
+      foreach box $cell_boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1
+            && [$shape yMax] > $y0} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+  }
+  if {$hit} {
+    dict set touched [$net getName] $net
+    incr crossing
+  }
+}
+puts "Rerouting $crossing nets that cross a new, resized or moved cell"
+
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -96,6 +169,7 @@ dict for {name master} $masters {
 }
 puts "The ECO added, resized or removed $changed cells"
 file mkdir $build_dir/eco
+file delete -force $build_dir/eco/5_eco.odb {*}[glob -nocomplain $build_dir/eco/5_eco_*]
 if {$changed == 0} {
   file copy -force $build_dir/route/5_route.odb $build_dir/eco/5_eco.odb
 
@@ -113,37 +187,16 @@ dict for {name net} $touched {
 puts "Rerouting [dict size $touched] nets"
 global_route -end_incremental
 
-# Route in detail; where the router finds a pin without access on an untouched net, drop
-# that net's wires as well and route again
-for {set attempt 1} {1} {incr attempt} {
-  set route_file $report_dir/eco_route_$attempt.log
-  utl::teeFileBegin $route_file
-  set failed [catch {detailed_route -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  set handle [open $route_file]
-  set route_log [read $handle]
-  close $handle
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 3 || [llength $pins] == 0} {
-    error $message
-  }
-  foreach {line pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    set net [[$inst findITerm [file tail $pin]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "Rerouting [$net getName] for $pin"
-  }
-}
-set violations [detailed_route_num_drvs]
-
-# Connect the supplies of added cells and save
+# Find the access points of the new pins here
+# The router keeps the design that pin_access loaded, so the routing session, which holds
+# the other nets, runs in a process of its own (eco_route.tcl).
 global_connect
-check_placement
-write_db $build_dir/eco/5_eco.odb
-record_run eco [dict merge [design_figures] $before \
-  [dict create eco_cells $changed eco_nets [dict size $touched] drc $violations]]
+pin_access
+write_db $build_dir/eco/5_eco_pa.odb
+set handle [open $build_dir/eco/5_eco_plan.txt w]
+set plan [dict create eco_cells $changed eco_nets [dict size $touched]]
+dict for {key value} $before {
+  dict set plan before_$key $value
+}
+puts $handle $plan
+close $handle

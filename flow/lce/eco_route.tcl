@@ -1,0 +1,159 @@
+# lce ECO routing: route the nets that the repair changed and hold every other wire
+
+set flow_dir [file dirname [file dirname [info script]]]
+source $flow_dir/lce/setup.tcl
+source $flow_dir/lib/flow.tcl
+
+set eco_dir $build_dir/eco
+if {![file exists $eco_dir/5_eco_pa.odb]} {
+  if {![file exists $eco_dir/5_eco.odb]} {
+    error "neither $eco_dir/5_eco_pa.odb nor $eco_dir/5_eco.odb exists"
+  }
+  puts "The ECO changed no cell, so there is nothing to route"
+  exit
+}
+set handle [open $eco_dir/5_eco_plan.txt]
+set plan [read $handle]
+close $handle
+
+set ::clock_tree_built 1
+load_design $eco_dir/5_eco_pa.odb func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Reroute as well the nets that the check of an earlier attempt found against a rerouted wire
+set released {}
+if {[file exists $eco_dir/5_eco_release.txt]} {
+  set handle [open $eco_dir/5_eco_release.txt]
+  set released [lsort -unique [split [string trim [read $handle]]]]
+  close $handle
+}
+foreach name $released {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "net $name of $eco_dir/5_eco_release.txt is not in the design"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {[llength $released] > 0} {
+  puts "Rerouting [llength $released] more nets that the check released: $released"
+}
+
+# Hold every net that keeps its wires by making it special, with its wires as special wiring
+# The router never rips up a special net, sees its special wiring as fixed shapes and routes
+# only the regular nets, here those whose wires the ECO dropped. Left regular, untouched nets
+# are ripped up near any violation and can stop the router on a pin (DRT-1231), and the
+# clock nets' wires read as spacing violations against the rails under their non-default
+# rule. The router reads no regular wire of a special net and destroys every regular wire
+# that it did not write, so each held wire is detached while the router runs and attached
+# again after; held nets also drop their route guides, which the router would take for
+# unconnected.
+proc hold_wire {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] STRIPE
+      }
+    }
+  }
+  $wire detach
+  return $wire
+}
+set held {}
+set open {}
+set hold_start [clock seconds]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set count [$wire count]
+    set length [$wire length]
+    set special_iterms {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isSpecial]} {
+        lappend special_iterms $iterm
+      }
+      $iterm setSpecial
+    }
+    $net setSpecial
+    $net clearGuides
+    lappend held [list $net [hold_wire $net] $count $length $special_iterms]
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open $net
+  }
+}
+puts "Holding [llength $held] nets and routing [llength $open];\
+  [expr {[clock seconds] - $hold_start}] s to hold them"
+
+# Route with the access points that the repair session found
+set route_start [clock seconds]
+detailed_route -no_pin_access -droute_end_iter 64 -output_drc $report_dir/eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+set route_time [expr {[clock seconds] - $route_start}]
+
+# Put the held wires back and check that each is as it was
+foreach entry $held {
+  lassign $entry net wire count length special_iterms
+  if {[$net getWire] ne "NULL"} {
+    error "the router wrote a wire on held net [$net getName]"
+  }
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $wire attach $net
+  $net clearSpecial
+  foreach iterm [$net getITerms] {
+    if {$iterm ni $special_iterms} {
+      $iterm clearSpecial
+    }
+  }
+  set wire [$net getWire]
+  if {[$wire count] != $count || [$wire length] != $length} {
+    error "held net [$net getName] came back with other wires"
+  }
+}
+set unrouted {}
+foreach net $open {
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "the ECO left [llength $unrouted] nets unrouted: [lrange $unrouted 0 9]"
+}
+if {$violations > 0} {
+  error "the ECO routing left $violations violations, listed in $report_dir/eco_drc.rpt"
+}
+
+# Connect the supplies of added cells and save for the check, which takes the database on
+global_connect
+check_placement
+write_db $eco_dir/5_eco_routed.odb
+set handle [open $eco_dir/5_eco_routed.txt w]
+foreach net $open {
+  puts $handle [$net getName]
+}
+close $handle
+set handle [open $eco_dir/5_eco_route_figures.txt w]
+puts $handle [dict create held_nets [llength $held] released_nets [llength $released] \
+  eco_route_s $route_time drc $violations]
+close $handle
