@@ -140,3 +140,63 @@ something.
      - stopped (DRT-1231)
      - not measured
      - 08-release
+   * - ecodiag
+     - eco, replayed to the third detailed-route iteration
+     - 87,706
+     - 0 (+39)
+     - 0
+     - +6 before repair
+     - 0
+     - 221 after two iterations, then stopped (DRT-1231)
+     - 11,175
+     - 09-eco-reroute
+   * - ecotest6
+     - eco
+     - 87,706
+     - 0 (+39)
+     - 0
+     - +6 before repair
+     - 0
+     - 0 by the router, 361 by ``check_drc``
+     - 11,175
+     - 09-eco-reroute
+   * - ecotest7
+     - eco, stopped by its guard
+     - 87,706
+     - 0 (+39)
+     - 0
+     - +6 before repair
+     - 0
+     - 1
+     - 11,175
+     - 09-eco-reroute
+   * - ecotest8
+     - eco
+     - 87,706
+     - 0 (+39)
+     - 0
+     - +6 before repair
+     - 0
+     - 0 by the router, 1 by ``check_drc``
+     - 11,175
+     - 09-eco-reroute
+   * - ecotest9
+     - final
+     - 87,706
+     - 0 (+39)
+     - 0
+     - +12
+     - 0
+     - 0
+     - 11,175
+     - 09-eco-reroute
+   * - rel1eco
+     - final
+     - 87,688
+     - 0 (+39)
+     - 0
+     - +6
+     - 0
+     - 0
+     - 11,173
+     - 09-eco-reroute

@@ -63,13 +63,22 @@ SRAM got a clock leaf of its own; the fixed outline of the RTL freeze; the clock
 loads; the ECO stage between routing and finishing; the proof of the last surviving mutant; the
 assertions from a random start; and the hand-off views with their check.
 
-Still open, with no effect on the released database: the ECO stage has not yet completed a
-reroute. On rel1 it found nothing to repair. A trial on the routed database with a 12 ps hold margin
-(run ecotest5) added 18 hold buffers and then stopped in detailed routing on a pin without an access
-point (`runs/08-release.rst`). Commits after 718b141 change only CI's function step, the ECO script,
-records and documents. The function step of 718b141 fails in CI, because it ran the goals, and the
-locked die-area goal needs a routed database that CI does not build. Whole sign-off runs judge the
-goals.
+The ECO stage now completes a reroute (`runs/09-eco-reroute.rst`). It repairs on its own
+extraction, moves only new and resized cells, and reroutes only the nets whose pins changed and
+those whose lower-layer wires cross a changed cell. Every other signal net is held as special
+wiring, out of the router's reach, and its wire comes back unchanged. A check session then runs
+the router's DRC check over each rerouted net with every net regular, and releases any held net
+that a rerouted wire violates for the next attempt. On the routed database of r5 with a 12 ps hold
+margin (run ecotest9), it added 18 hold buffers and rerouted 76 nets in two attempts, each under
+3 minutes of routing at 10 GB. The whole sign-off run on ecotest9's final database gave `SIGNOFF
+PASS lce: 29 passed`, with hold at +12.0 ps and setup at +40.5 ps; its layout deck samples
+windows, and 8 of the 18 new buffers lay in those that it drew. On the closing database the stage
+finds nothing to repair and passes the database on: run rel1eco, `make eco final` at commit 7648178
+on rel1's routing, gave a final netlist and DEF identical to rel1's.
+
+Commits after 718b141 change CI's function step, the ECO stage, records and documents. The function
+step of 718b141 fails in CI, because it ran the goals, and the locked die-area goal needs a routed
+database that CI does not build. Whole sign-off runs judge the goals.
 
 The RTL is frozen at commit 1668e70. Since then only assertions have changed, so that they hold from
 a random start state, and the synthesized netlist is unchanged. Timing figures that touch the SRAMs
