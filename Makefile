@@ -77,7 +77,7 @@ $(ROUTE): $(CTS) flow/lce/route.tcl $(SETUP) $(CONSTRAINTS)
 # up to ECO_ATTEMPTS attempts reroutes it as well.
 ECO_ATTEMPTS ?= 3
 $(ECO): $(ROUTE) flow/lce/eco.tcl flow/lce/eco_extract.tcl flow/lce/eco_route.tcl \
-    flow/lce/eco_check.tcl $(SETUP) $(CONSTRAINTS)
+    flow/lce/eco_lib.tcl flow/lce/eco_check.tcl $(SETUP) $(CONSTRAINTS)
 	$(call run_stage,5_2_extract,flow/lce/eco_extract.tcl)
 	$(call run_stage,5_3_eco,flow/lce/eco.tcl)
 	@for attempt in $$(seq $(ECO_ATTEMPTS)); do \
@@ -91,6 +91,12 @@ $(ECO): $(ROUTE) flow/lce/eco.tcl flow/lce/eco_extract.tcl flow/lce/eco_route.tc
 	  tail -30 $(LOG_DIR)/5_5_eco_check_$$attempt.log; \
 	done; \
 	echo "The ECO check failed after $(ECO_ATTEMPTS) attempts"; exit 1
+
+# Show that the ECO routing session's guards fail on bad inputs taken from a routed database
+ECO_DEMO_ODB ?= $(ROUTE)
+.PHONY: demo-eco-guards
+demo-eco-guards:
+	ECO_DEMO_ODB=$(ECO_DEMO_ODB) $(OPENROAD) tests/eco/demo_guards.tcl
 
 $(FINAL): $(ECO) flow/lce/finish.tcl flow/lce/gds.py scripts/report_fanout.tcl $(SETUP) $(CONSTRAINTS)
 	$(call run_stage,6_final,flow/lce/finish.tcl)

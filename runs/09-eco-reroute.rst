@@ -144,10 +144,18 @@ routed database. The repair found nothing (``eco_cells=0``), the routing and che
 ``The ECO changed no cell``, and the final netlist and DEF have the same MD5 sums as rel1's
 (``84d34106...`` and ``a3289802...``).
 
-Guards not yet seen to fail
----------------------------
+Guards and their failures
+-------------------------
 
-The routing session stops if a held wire comes back with another length or count of entries, or if a
-rerouted net has no wire. Neither has been seen to fail on a bad input. The violation guard of the
-routing session stopped the rerun of ecotest7, and the check session failed attempt 1 of
+The routing session stops if the router wrote a wire on a held net, if a held wire comes back
+with another length or count of entries, or if a rerouted net has no wire. ``make
+demo-eco-guards`` spoils nets of a routed database in each of these ways and passes only when
+each guard fails; on r5's routed database it printed ``demo_eco_guards PASS: 3 of 3 guards failed
+on their bad inputs``, and with the length check taken out of a copy of ``eco_lib.tcl`` it
+printed ``demo_eco_guards FAIL: 2 of 3 guards failed on their bad inputs``. The violation guard
+of the routing session stopped the rerun of ecotest7, and the check session failed attempt 1 of
 ecotest9.
+
+These guards moved into ``flow/lce/eco_lib.tcl`` after ecotest9. The routing session of the
+refactored scripts, run again on ecotest9's attempt 2 (same database, same released nets, 8
+threads), wrote a database with the same MD5 sum as attempt 2's (``0c46552c...``).

@@ -99,6 +99,7 @@ command, which is the project's sign-off. The ASAP7 platform is read in place fr
 |---|---|
 | `make ci` | the test command: model tests, the bench with coverage and mutants, the mutant proof and the random-start bench, the flow through global placement with its checks, the early sign-off run and the floorplan check; the goals (throughput and die area) need a routed database and are judged by whole sign-off runs |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one flow stage each, from the stage before; databases under `build/lce/` |
+| `make demo-eco-guards` | the ECO routing session's guards, each on a bad input spoiled from the routed database (`ECO_DEMO_ODB`) |
 | `make signoff` | rebuilds to GDS (the ECO stage included), runs `signoff run signoff/lce.toml`, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to sign-off, one in each run |
 | `make handoff` | the hand-off views in `build/lce/handoff/` and their check (`doc/integration.rst`) |
 | `make checks` | latency, stage balance, lane fanout, SLVT share, four-state simulation and scan shift |
