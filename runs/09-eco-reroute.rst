@@ -68,8 +68,7 @@ Each step answered a failure of the trial before it:
      - held wires copied and attached again after routing; 172 rerouted nets
      - routed with 0 violations by the router's count, but ``check_drc`` around the new cells
        found 361 violations, every one between a held and a rerouted net (240 shorts, 149 of them
-       on M2):
-       the router does not read the regular wires of a special net
+       on M2): the router does not read the regular wires of a special net
    * - ecotest7
      - held wires given to the router as special wiring; only the 36 nets whose pins changed
        rerouted
@@ -92,8 +91,9 @@ ecotest9
 Run ecotest9 is ``ECO_HOLD_MARGIN=12 make eco BUILD_DIR=build/flow/ecotest9 NUM_THREADS=8`` on
 r5's routed database, with the scripts as commit 7648178 holds them, except that the check at
 first counted every marker, as told below, and the records then named the timing before the
-repair ``setup_ps`` and ``hold_ps`` (now ``before_setup_ps`` and ``before_hold_ps``). The repair added the same 18 buffers, and the repair session chose 74 nets: 36 whose pins
-changed and 38 whose wires crossed a new buffer.
+repair ``setup_ps`` and ``hold_ps`` (now ``before_setup_ps`` and ``before_hold_ps``). The repair
+added the same 18 buffers, and the repair session chose 74 nets: 36 whose pins changed and 38
+whose wires crossed a new buffer.
 
 .. code-block:: text
 
@@ -116,14 +116,15 @@ against 26 GB in the whole-block routing of ecotest5.
 
 The check as first written counted every marker in its windows, and attempt 1 ended with 21:
 the two above and 19 that named only held nets (min width and end-of-line marks on shapes that
-the window cuts, and corner spacings between held nets). The make run was stopped there. The
-check now counts only a marker that names a rerouted net; it was run again on attempt 1's
-database with that rule (the two markers above), and attempt 2 and its check were then run by
-hand with the same scripts. The rule is sound: the 31 markers that the check's windows hold
+the window cuts, and corner spacings between held nets). The make run had released 16 held
+nets and begun attempt 2 when it was stopped. The check now counts only a marker that names a rerouted net; it was run again on attempt 1's
+database with that rule (the two markers above, which replaced the 16 in the release list), and
+attempt 2 and its check were then run by hand with the same scripts. The rule is sound: the 31 markers that the check's windows hold
 after attempt 2, none of which names a rerouted net, are exactly the 31 that ``check_drc``
 reports in the same windows on the routed database before the ECO.
 
-``make final`` and then ``signoff run`` on the result, with r5's synthesized netlist:
+The finishing script (``flow/lce/finish.tcl``, as ``make final`` runs it) and then ``signoff
+run`` with r5's synthesized netlist, on the result:
 
 .. code-block:: text
 
@@ -132,8 +133,8 @@ reports in the same windows on the routed database before the ECO.
    figures: ... cell_area_um2=11175 wire_length_um=3.707e+05 power_mw=100.67 setup_slack_ns=0.040471 hold_slack_ns=0.012004 ...
    SIGNOFF PASS lce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Hold rose from +6.3 ps to +12.0 ps at FF, as the 12 ps margin asked, and setup stayed at
-+40.5 ps. Sign-off's layout deck samples 60 of the die's 297 windows; 8 of the 18 new buffers lie
+Hold rose from +6.3 ps to +12.0 ps at FF, as the 12 ps margin asked, and setup was +40.5 ps
+(+40.3 ps in rel1). Sign-off's layout deck samples 60 of the die's 297 windows; 8 of the 18 new buffers lie
 in the windows that it drew. The router's check in the ECO stage covers every rerouted net.
 
 The closing database
