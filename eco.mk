@@ -145,16 +145,50 @@ eco-handoff: $(ECO_FINAL)
 	$(MAKE) --no-print-directory $(ECO_CHECK_ARGS) handoff
 
 # Count a 4,096-row frame of zero pixels to 2^24, a run of about two minutes that CI leaves out
+# The run passes only on a clean exit, the bench's own PASS line and no failure line, since the
+# bench ends with $$finish, whose exit status is 0 whether it passed or not.
 ECO_BENCH = build/checks_eco/latency/obj/Vlce_tb
-.PHONY: eco-bench-full
+ECO_ZERO_FULL_LOG = build/checks_eco/zero_full.log
+.PHONY: eco-bench-full eco-zero-full demo-eco-bench-full
 eco-bench-full: $(ECO_SOURCES)
 	$(MAKE) --no-print-directory $(ECO_CHECK_ARGS) $(ECO_BENCH)
+	$(MAKE) --no-print-directory eco-zero-full
+
+eco-zero-full:
 	@echo "Running the bench, +test=zero_full"
-	@timeout 1200 $(ECO_BENCH) +test=zero_full +period_ns=0.941 > build/checks_eco/zero_full.log 2>&1; \
-	  tail -1 build/checks_eco/zero_full.log | grep -q "^BENCH PASS" && \
-	  ! grep -q "BENCH FAIL" build/checks_eco/zero_full.log || \
-	  { tail -5 build/checks_eco/zero_full.log; echo "zero_full FAIL"; exit 1; }
-	@tail -1 build/checks_eco/zero_full.log
+	@mkdir -p $(dir $(ECO_ZERO_FULL_LOG))
+	@{ timeout 1200 $(ECO_BENCH) +test=zero_full +period_ns=0.941; echo "exit $$?"; } > $(ECO_ZERO_FULL_LOG) 2>&1 || true
+	@grep -q "^exit 0$$" $(ECO_ZERO_FULL_LOG) && grep -q "^BENCH PASS$$" $(ECO_ZERO_FULL_LOG) && \
+	  ! grep -q "BENCH FAIL" $(ECO_ZERO_FULL_LOG) || \
+	  { grep -m 3 "BENCH FAIL" $(ECO_ZERO_FULL_LOG); tail -1 $(ECO_ZERO_FULL_LOG); \
+	    echo "zero_full FAIL, see $(ECO_ZERO_FULL_LOG)"; exit 1; }
+	@grep -h "ZERO_PIXELS [0-9a-f]* after frame\|^BENCH PASS" $(ECO_ZERO_FULL_LOG) | tail -2
+
+# Show the run failing on a bad input: a hold register that drops bit 24 reads right for every
+# frame but the full one, so only this run can see it. (Dropping bit 24 of the running count
+# instead changes nothing: the count reaches 2^24 only with the frame's last pair, which the hold
+# register takes from the adder.)
+ECO_DEMO_DIR = build/checks_eco/demo_zero_full
+ECO_DEMO_SOURCES = $(subst $(ECO_SOURCE_DIR)/,$(ECO_DEMO_DIR)/,\
+  $(shell python3 -c "import json; d = json.load(open('$(ECO_DESIGN)')); print(' '.join(d['bench']['files'] + d['files']))"))
+demo-eco-bench-full: $(ECO_SOURCES)
+	@rm -rf $(ECO_DEMO_DIR) && mkdir -p $(ECO_DEMO_DIR)
+	@cp -r $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb $(ECO_DEMO_DIR)/
+	@sed -i "s/zero_hold <= zero_count_next;/zero_hold <= zero_count_next \& 25'h0ffffff;/" \
+	  $(ECO_DEMO_DIR)/rtl/lce_output_stage.sv
+	@grep -q "zero_hold <= zero_count_next & 25'h0ffffff" $(ECO_DEMO_DIR)/rtl/lce_output_stage.sv || \
+	  { echo "the hold register's mutation did not apply"; exit 1; }
+	@echo "Building the bench with the hold register's bit 24 dropped"
+	@timeout 1200 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --build-jobs 4 --top-module lce_tb -Mdir $(ECO_DEMO_DIR)/obj $(ECO_DEMO_SOURCES) $(SRAM_MODELS) \
+	  -v $(KIT_SEQUENTIAL) > $(ECO_DEMO_DIR)/build.log 2>&1 || { tail -20 $(ECO_DEMO_DIR)/build.log; exit 1; }
+	@! $(MAKE) --no-print-directory eco-zero-full ECO_BENCH=$(ECO_DEMO_DIR)/obj/Vlce_tb \
+	  ECO_ZERO_FULL_LOG=$(ECO_DEMO_DIR)/zero_full.log > $(ECO_DEMO_DIR)/demo.log 2>&1 || \
+	  { echo "eco-zero-full passed with the hold register's bit 24 dropped"; exit 1; }
+	@grep -m 1 "BENCH FAIL.*ZERO_PIXELS" $(ECO_DEMO_DIR)/zero_full.log || \
+	  { echo "eco-zero-full failed without a ZERO_PIXELS mismatch, see $(ECO_DEMO_DIR)/zero_full.log"; exit 1; }
+	@grep "^zero_full FAIL" $(ECO_DEMO_DIR)/demo.log
+	@echo "eco-zero-full failed as it should"
 
 # Write the chain table of release 1.1 for the integration notes
 eco-chain-table: $(ECO_FUNCTION)

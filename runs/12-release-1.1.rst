@@ -121,3 +121,34 @@ sub-make, on the stamp of the patched sources, which the parent make had just wr
 (``stamp: ... nothing to commit, since no status was taken before the recipe``). ``eco.mk`` now
 passes those sources to the sub-make as made. Release 1.1's run with ``--release`` was not made
 before this record.
+
+Own checks, views and the release bars on rc1's database
+--------------------------------------------------------
+
+The clone in the same folder was then taken to commit 839452f, which changes no stage input, so
+the stamps held every database of rc1. On rc1's final database of release 1.1:
+
+- ``make eco-checks`` passed every check: latency 17 cycles for all 26,534 pairs admitted while
+  ``st_out_tready`` was high (limit 19); stage balance 70.8 ps, L3 71.2 ps to L9 142.0 ps (limit
+  94 ps); 8,522 lane register outputs with at most 11 loads (limit 24); SLVT 0.28% of 88,388 placed
+  cells; the ten control outputs known for 1,000 cycles after reset in the patched RTL and in the
+  final netlist; all 16 chains (10,468 flops) shift with their listed lengths; and the clock-tree
+  report at SS, TT and FF (slowest clock edge at TT 41.2 ps, on a lane clock gate).
+- ``make eco-handoff`` wrote release 1.1's views, each timing view in a session with one corner
+  loaded, and ``check_views`` passed: 1,218 Liberty figures at each of SS and FF within 5 ps of
+  flat timing, the SDC port delays resolved, the LEF against the pin table.
+- ``make eco-bench-full`` ran the bench to ``ZERO_PIXELS 07000000 after frame 131`` (COUNT 2^24,
+  FRAME 3) and ``BENCH PASS``, but the recipe reported ``zero_full FAIL``: it took the log's last
+  line as the verdict, and that line is Verilator's run summary. The recipe now passes only on a
+  clean exit, the ``BENCH PASS`` line and no ``BENCH FAIL`` line (``eco-zero-full``), and that run
+  passed on the same bench. The first bad input for ``make demo-eco-bench-full``, a running count
+  that drops bit 24, passed the run: the count reaches 2^24 only with the frame's last pair,
+  which the hold register takes from the adder, so the count's bit 24 is never read and that
+  mutant is equivalent. The demonstration now drops bit 24 of the hold register instead.
+- ``signoff run signoff/lce_eco.toml --release -j 4 --out build/signoff/lce-eco-release`` ended
+  ``SIGNOFF PASS lce-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with the
+  same figures as the run with ``--record`` (setup +42.064 ps, hold +11.688 ps, 100.75 mW).
+
+Every item of release 1.1 thus passed on one database, rc1's, but in runs on two commits: the
+flow stages at c257e6f and 77b85f3, the checks and views at 839452f, and the full-range run with
+the recipe of the commit that follows it.

@@ -20,7 +20,7 @@ Release 1.0 is commit 718b141 (tag `v1.0`) and its figures come from run rel1: `
 a clean checkout in an empty build folder, with its whole sign-off run and the project's own checks
 on the same database (`runs/08-release.rst`). Run rc0 rebuilt the same routed database byte for
 byte at a later commit (`runs/12-release-1.1.rst`). Release 1.1 is the functional ECO of
-`eco/rtl.patch` on that database, and its figures come from the release run rc1 (`runs/12-release-1.1.rst`): release 1.0 rebuilt in an empty build folder, then `make -j2 signoff SIGNOFF_FLAGS=--record` at commit 77b85f3 with the ECO stage scripts of commit c257e6f, which gave `SIGNOFF PASS lce-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`. The own checks of release 1.1 come from the trial eco1 (`runs/11-eco-zero-pixels.rst`).
+`eco/rtl.patch` on that database, and its figures come from the release run rc1 (`runs/12-release-1.1.rst`): release 1.0 rebuilt in an empty build folder, then `make -j2 signoff SIGNOFF_FLAGS=--record` at commit 77b85f3 with the ECO stage scripts of commit c257e6f, which gave `SIGNOFF PASS lce-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`. Its own checks, views and the run with `--release` come from rc1's database too, in runs at commit 839452f.
 
 | Target | Specification | Release 1.0 (rel1) | Release 1.1 (rc1, `--record`) | Met |
 |---|---|---|---|---|
@@ -28,14 +28,14 @@ byte at a later commit (`runs/12-release-1.1.rst`). Release 1.1 is the functiona
 | Hold at SS, TT and FF, both modes | 0 ps or more (1.1: 10 ps at FF, for flat timing at the chip) | +6.3 ps worst (FF, func and shift) | +11.7 ps worst (FF, shift; +11.9 ps func) | yes |
 | Fabric clock | 4.0 ns, asynchronous | timed, crossings bounded to 0.941 ns | the same, with the zero pixel count's crossing listed | yes |
 | Throughput | 2.1 Gpixel/s or more | 2.1233 Gpixel/s (45,056 pixels in 22,546 cycles, `+test=workload`) | 2.1233 Gpixel/s (45,056 pixels in 22,546 cycles, patched `+test=workload`) | yes |
-| Latency | 19 cycles at most, identical | 17 cycles for all 26,534 pairs admitted while `st_out_tready` was high (`make check-latency`) | 17 cycles for all 26,534 pairs (eco1) | yes |
-| Stage balance | 94 ps | 67.0 ps, L3 74.9 ps to L9 141.9 ps (`make check-stage-balance`) | 65.6 ps, L3 75.3 ps to L9 140.9 ps (eco1) | yes |
-| Lane register fanout | 24 loads | 11 loads (`make check-fanout`) | 11 loads (eco1) | yes |
-| SLVT share | 28% of cells | 0.28% (`make check-slvt`) | 0.28% of 88,323 cells (eco1) | yes |
+| Latency | 19 cycles at most, identical | 17 cycles for all 26,534 pairs admitted while `st_out_tready` was high (`make check-latency`) | 17 cycles for all 26,534 pairs (`make eco-checks`) | yes |
+| Stage balance | 94 ps | 67.0 ps, L3 74.9 ps to L9 141.9 ps (`make check-stage-balance`) | 70.8 ps, L3 71.2 ps to L9 142.0 ps | yes |
+| Lane register fanout | 24 loads | 11 loads (`make check-fanout`) | 11 loads | yes |
+| SLVT share | 28% of cells | 0.28% (`make check-slvt`) | 0.28% of 88,388 cells | yes |
 | Clock-pin slew at TT | 60 ps | 32.9 ps (at `scan_lockup_2_1`), 0 of 10,394 pins over | 36.7 ps | yes |
 | Clock trees | port registers within 5% or 30 ps of the mean | clk port skew 22.4 ps at SS (mean arrival 269 ps), hclk 3.2 ps (113 ps) | port registers within the limit at every corner (sign-off `clocks` passed) | yes |
 | Static IR drop | 3% per rail | 0.98% (6.8 mV), SRAM power as specified | 0.98% (6.8 mV) | yes |
-| Scan | 16 chains, balanced within one flop | 16 chains of 649 and 650 flops, every chain shifts (`make check-scan`) | 16 chains of 654 and 655 flops, every chain shifts (eco1, `make eco-checks`) | yes |
+| Scan | 16 chains, balanced within one flop | 16 chains of 649 and 650 flops, every chain shifts (`make check-scan`) | 16 chains of 654 and 655 flops, every chain shifts | yes |
 | Scan ports buffered | a buffer at every port | 0 ports without one | 0 ports without one | yes |
 | Outline | 2.5:1, 54% starting utilization | 265.626 x 106.110 um core (2.503:1), 54.0% | unchanged (the ECO keeps the outline and pins) | yes |
 | Die area | 28,900 to 29,100 um2 | 267.786 x 108.270 um, 28,993 um2 | 28,993 um2 | yes |
@@ -82,22 +82,22 @@ resynthesized patched RTL, the frozen layout (700 cells added, none moved, remov
 the new crossing, gate-level simulation of the patched bench, DRC, LVS, routing, electrical, setup
 (+42.1 ps) and hold (+11.7 ps at FF in both modes, against the 10 ps that a hard macro keeps for
 flat timing at the chip). In the same run release 1.0 passed with `--record` and then with
-`--release` (`SIGNOFF PASS lce: 29 passed`). Release 1.1 is not yet released: its run with
-`--release` has not been made, and its own checks and views did not run on rc1's database,
-because the sub-make stopped on the patched sources' stamp, which is fixed since. The own checks
-passed on the trial eco1's database with the patched bench and the new chain table (latency,
-stage balance, lane fanout, SLVT share, four-state simulation and shift through all 16 chains).
+`--release` (`SIGNOFF PASS lce: 29 passed`). On rc1's database of release 1.1, at commit 839452f,
+the run with the release bars ended `SIGNOFF PASS lce-eco: 30 passed; not applicable: antenna,
+rebuilt, levels, faults`, `make eco-checks` passed every own check (latency, stage balance, lane
+fanout, SLVT share, four-state simulation of the patched RTL and the final netlist, shift through
+all 16 chains, clock-tree report), `make eco-handoff` wrote the views and their check passed, and
+the full count range (`+test=zero_full`, COUNT 2^24) passed. The first full-range run was judged
+by the wrong line of its log, which the recipe now reads correctly (`runs/12-release-1.1.rst`).
 The trial eco1 had failed sign-off on electrical (the read flag at 54 fF, 0.67 ns of slew on the
 hold bus) and routing (one M2 end-of-line keep-out beside a new flop), which the flow now avoids by
-buffering the ECO's own long nets and rerouting held wires near new cells. `signoff/pending`
-lists the open items, and release 1.1 gets its tag once the `--release` run and the own checks
-pass on one run.
+buffering the ECO's own long nets and rerouting held wires near new cells.
 
-`.ci/run` on a clean clone of commit ebe69f1 with an empty HOME passed all 7 steps in 18 minutes
-50 seconds, on a machine that the release run loaded at the same time. The commits after it
-change only documents and run records.
+CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 839452f in 986 seconds. The
+commits after it change the full-range recipe and its demonstration (`eco.mk`), documents and run
+records.
 
-## Using the repository## Using the repository
+## Using the repository
 
 You need the installed tools of this machine: yosys (with read_slang), OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout, SymbiYosys with Z3, Python 3 with pytest, and the `signoff`
@@ -111,6 +111,7 @@ command, which is the project's sign-off. The ASAP7 platform is read in place fr
 | `make eco-src`, `eco-synth`, `eco-function`, `eco-timing`, `eco-final` | release 1.1: the patched copy of the RTL and bench in `build/eco/src/`, its resynthesis, the functional ECO on release 1.0's routed database, the timing ECO and the finishing stage; databases under `build/lce_eco/` |
 | `make adopt-stamps` | stamps the targets that a build folder made before the stamps already holds (see below) |
 | `make demo-eco-guards` | the ECO routing session's guards, each on a bad input spoiled from the routed database (`ECO_DEMO_ODB`) |
+| `make demo-eco-bench-full` | the full count range run of release 1.1 on a bench whose hold register drops bit 24, which must fail |
 | `make signoff` | rebuilds both releases to GDS and signs them off: `release-signoff` runs `signoff run signoff/lce.toml`, the own checks, the mutant proof, the random-start bench and the hand-off views of release 1.0, and `eco-signoff` runs `signoff run signoff/lce_eco.toml`, the own checks, the full count range (`eco-bench-full`) and the views of release 1.1; `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to sign-off, one in each run, and `make -j2` runs the releases side by side (set `SIGNOFF_JOBS` to half the threads) |
 | `make handoff`, `make eco-handoff` | the hand-off views in `build/lce/handoff/` or `build/lce_eco/handoff/` and their check (`doc/integration.rst`) |
 | `make checks`, `make eco-checks` | latency, stage balance, lane fanout, SLVT share, four-state simulation and scan shift on release 1.0 or 1.1 |
