@@ -200,3 +200,11 @@ eco-signoff: $(ECO_FINAL)
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-checks eco-bench-full
 	$(MAKE) --no-print-directory eco-handoff
+
+# Draw the cells that the ECO added over release 1.0's layout (doc/images/lce_eco_cells.png)
+ECO_PICTURE = $(ECO_BUILD_DIR)/handoff/lce_eco_cells.png
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL) $(FINAL)
+	@mkdir -p $(dir $(ECO_PICTURE))
+	timeout 1800 klayout -zz -r scripts/draw_eco.py -rd old_def=$(basename $(FINAL)).def \
+	  -rd new_def=$(basename $(ECO_FINAL)).def -rd lefs=$(FLOW_HOME)/platforms/asap7/lef -rd out=$(ECO_PICTURE)

@@ -93,6 +93,15 @@ The trial eco1 had failed sign-off on electrical (the read flag at 54 fF, 0.67 n
 hold bus) and routing (one M2 end-of-line keep-out beside a new flop), which the flow now avoids by
 buffering the ECO's own long nets and rerouting held wires near new cells.
 
+![Cells that the ECO of release 1.1 added](doc/images/lce_eco_cells.png)
+
+The picture (`make eco-picture`, `scripts/draw_eco.py`, drawn from rc1's final DEFs of both
+releases) shows the 700 cells that the ECO added, enlarged so that they show at this scale, over
+release 1.0's cells in grey. The count and hold registers sit at the output stage in the east, the
+fabric register beside the register slave in the south-west, and the patched logic and the buffers
+of the long nets lie along the path between them. The hold buffers of shift mode are spread over
+the restitched chains. No cell of release 1.0 is gone from the DEF.
+
 CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 839452f in 986 seconds. The
 commits after it change the full-range recipe and its demonstration (`eco.mk`), documents and run
 records.
@@ -112,6 +121,7 @@ command, which is the project's sign-off. The ASAP7 platform is read in place fr
 | `make adopt-stamps` | stamps the targets that a build folder made before the stamps already holds (see below) |
 | `make demo-eco-guards` | the ECO routing session's guards, each on a bad input spoiled from the routed database (`ECO_DEMO_ODB`) |
 | `make demo-eco-bench-full` | the full count range run of release 1.1 on a bench whose hold register drops bit 24, which must fail |
+| `make eco-picture` | draws the cells that release 1.1's ECO added over release 1.0's layout |
 | `make signoff` | rebuilds both releases to GDS and signs them off: `release-signoff` runs `signoff run signoff/lce.toml`, the own checks, the mutant proof, the random-start bench and the hand-off views of release 1.0, and `eco-signoff` runs `signoff run signoff/lce_eco.toml`, the own checks, the full count range (`eco-bench-full`) and the views of release 1.1; `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to sign-off, one in each run, and `make -j2` runs the releases side by side (set `SIGNOFF_JOBS` to half the threads) |
 | `make handoff`, `make eco-handoff` | the hand-off views in `build/lce/handoff/` or `build/lce_eco/handoff/` and their check (`doc/integration.rst`) |
 | `make checks`, `make eco-checks` | latency, stage balance, lane fanout, SLVT share, four-state simulation and scan shift on release 1.0 or 1.1 |
