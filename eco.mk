@@ -137,9 +137,46 @@ $(ECO_FINAL_VIEWS): $(ECO_FINAL) ;
 ECO_CHECK_ARGS = BUILD_DIR=$(ECO_BUILD_DIR) CHECK_CONFIG=$(ECO_SIGNOFF) CHECK_DESIGN=$(ECO_DESIGN) \
   CHECK_NAME=lce-eco CHECKS_DIR=build/checks_eco SCAN_CHAINS=$(ECO_FUNCTION_DIR)/eco/scan_chains.txt \
   -o $(ECO_FINAL) -o $(ECO_BUILD_DIR)/stamps/final -o $(ECO_SOURCES) -o $(ECO_BUILD_DIR)/stamps/eco_src
-.PHONY: eco-checks eco-handoff eco-chain-table
+.PHONY: eco-checks eco-handoff eco-chain-table eco-leaves demo-eco-leaves
 eco-checks: $(ECO_FINAL)
 	$(MAKE) --no-print-directory $(ECO_CHECK_ARGS) checks report-clock-tree
+	$(MAKE) --no-print-directory eco-leaves
+
+# Read the clock leaves that the ECO gave new sinks for slew at each corner, on sign-off's
+# parasitics of release 1.1; the cells added are those of release 1.1's DEF that release 1.0's lacks
+ECO_CHECKS_DIR = build/checks_eco
+ECO_ADDED = $(ECO_CHECKS_DIR)/eco_added_cells.txt
+ECO_LEAVES_SPEF_DIR = build/signoff/lce-eco/parasitics
+define report_eco_leaves
+	@for corner in TT SS FF; do \
+	  { timeout 1800 env FLOW_HOME=$(FLOW_HOME) ODB=$(ECO_FINAL) SPEF_DIR=$(ECO_LEAVES_SPEF_DIR) SDC=$(SDC_FUNC) \
+	    CORNER=$$corner ADDED=$(1) $(CHECK_OPENROAD) scripts/report_eco_leaves.tcl; echo "exit $$?"; } 2>&1 | \
+	    grep -v "^\[INFO\|^\[WARNING STA-1212\]" > $(2)_$$corner.txt; \
+	  grep -v "^exit " $(2)_$$corner.txt | grep -A 100 "^corner "; \
+	  grep -q "^exit 0$$" $(2)_$$corner.txt && grep -q "^report_eco_leaves PASS" $(2)_$$corner.txt || \
+	    { grep "^report_eco_leaves FAIL" $(2)_$$corner.txt || \
+	      echo "report_eco_leaves FAIL: stopped without a verdict, $$(tail -1 $(2)_$$corner.txt)"; exit 1; }; \
+	done
+endef
+eco-leaves: $(ECO_FINAL) $(FINAL)
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@python3 scripts/eco_added_cells.py --old $(basename $(FINAL)).def --new $(basename $(ECO_FINAL)).def \
+	  --out $(ECO_ADDED)
+	$(call report_eco_leaves,$(ECO_ADDED),$(ECO_CHECKS_DIR)/eco_leaves)
+
+# Show the report failing on a list of added cells that names a flop the database lacks
+demo-eco-leaves: $(ECO_FINAL)
+	@mkdir -p $(ECO_CHECKS_DIR)/demo
+	@echo "Running report_eco_leaves on tests/cases/eco_added_missing.txt, which must fail"
+	@! $(MAKE) --no-print-directory eco-leaves-case > $(ECO_CHECKS_DIR)/demo/eco_leaves.log 2>&1 || \
+	  { echo "report_eco_leaves passed on a flop that the database lacks"; exit 1; }
+	@grep -m 1 "^report_eco_leaves FAIL: added .* is not in the database" $(ECO_CHECKS_DIR)/demo/eco_leaves.log || \
+	  { echo "report_eco_leaves failed for another reason, see $(ECO_CHECKS_DIR)/demo/eco_leaves.log"; exit 1; }
+	@echo "report_eco_leaves failed as it should"
+
+.PHONY: eco-leaves-case
+eco-leaves-case:
+	$(call report_eco_leaves,tests/cases/eco_added_missing.txt,$(ECO_CHECKS_DIR)/demo/eco_leaves)
 
 eco-handoff: $(ECO_FINAL)
 	$(MAKE) --no-print-directory $(ECO_CHECK_ARGS) handoff

@@ -152,3 +152,13 @@ the stamps held every database of rc1. On rc1's final database of release 1.1:
 Every item of release 1.1 thus passed on one database, rc1's, but in runs on two commits: the
 flow stages at c257e6f and 77b85f3, the checks and views at 839452f, and the full-range run with
 the recipe of the commit that follows it.
+
+The clock leaves that the ECO loaded were then read for slew with ``make eco-leaves`` (added
+after rc1's checks, run on rc1's database with the parasitics of its ``--release`` run). The ECO
+added 77 clock sinks (76 flops and the count's clock gate) on 18 leaves: 15 leaves of the
+existing trees and the 3 new leaves under the count's gate. The slowest clock edge on them is
+36.7 ps at TT (42.3 ps at SS, 34.2 ps at FF), at ``scan_lockup_2_1/CLK`` on
+``clknet_4_7__leaf_hclk``, a leaf that gained 2 sinks; release 1.0 read 32.9 ps at the same pin,
+and it is the block's slowest clock pin in both releases. The new gate's leaves read 21.9 ps at
+most. ``make demo-eco-leaves`` failed on a list that names a flop the database lacks, as it
+should.

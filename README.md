@@ -102,9 +102,8 @@ fabric register beside the register slave in the south-west, and the patched log
 of the long nets lie along the path between them. The hold buffers of shift mode are spread over
 the restitched chains. No cell of release 1.0 is gone from the DEF.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 839452f in 986 seconds. The
-commits after it change the full-range recipe and its demonstration (`eco.mk`), documents and run
-records.
+CI (`.ci/run` on a clean clone with an empty HOME) passed all 7 steps on commit a29a260 in 1,053
+seconds, while a release run loaded the machine.
 
 ## Using the repository
 
@@ -124,7 +123,7 @@ command, which is the project's sign-off. The ASAP7 platform is read in place fr
 | `make eco-picture` | draws the cells that release 1.1's ECO added over release 1.0's layout |
 | `make signoff` | rebuilds both releases to GDS and signs them off: `release-signoff` runs `signoff run signoff/lce.toml`, the own checks, the mutant proof, the random-start bench and the hand-off views of release 1.0, and `eco-signoff` runs `signoff run signoff/lce_eco.toml`, the own checks, the full count range (`eco-bench-full`) and the views of release 1.1; `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to sign-off, one in each run, and `make -j2` runs the releases side by side (set `SIGNOFF_JOBS` to half the threads) |
 | `make handoff`, `make eco-handoff` | the hand-off views in `build/lce/handoff/` or `build/lce_eco/handoff/` and their check (`doc/integration.rst`) |
-| `make checks`, `make eco-checks` | latency, stage balance, lane fanout, SLVT share, four-state simulation and scan shift on release 1.0 or 1.1 |
+| `make checks`, `make eco-checks` | latency, stage balance, lane fanout, SLVT share, four-state simulation and scan shift on release 1.0 or 1.1, and for 1.1 the slew on the clock leaves that the ECO loaded (`eco-leaves`; `make demo-eco-leaves` shows it failing) |
 | `make prove-mutants`, `make check-random-start` | the mutant equivalence proof and the bench from random start states at five seeds |
 
 CI runs `.ci/run`, which installs what the steps use and runs the steps of `make ci` in three
