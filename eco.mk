@@ -233,9 +233,12 @@ eco-chain-table: $(ECO_FUNCTION)
 	  --after $(ECO_FUNCTION_DIR)/eco/scan_chains.txt --out doc/scan_chains_1v1.rst
 
 # Sign off release 1.1, then run the own checks and the full count range and write its views
+# One after another: the checks and the full-range run build the same bench, and under make -j
+# two sub-makes building it at once race for its stamp.
 eco-signoff: $(ECO_FINAL)
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-checks eco-bench-full
+	$(MAKE) --no-print-directory eco-checks
+	$(MAKE) --no-print-directory eco-bench-full
 	$(MAKE) --no-print-directory eco-handoff
 
 # Draw the cells that the ECO added over release 1.0's layout (doc/images/lce_eco_cells.png)
