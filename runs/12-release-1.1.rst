@@ -1,5 +1,5 @@
-Release runs for 1.1 (rc0, rc1)
-===============================
+Release runs for 1.1 (rc0, rc1, rc2)
+====================================
 
 The release of 1.1 needs both releases rebuilt and signed off from one checkout in an empty build
 folder. Run rc0 started that build from a clean clone at commit eff1fe8 in an empty build folder
@@ -162,3 +162,60 @@ existing trees and the 3 new leaves under the count's gate. The slowest clock ed
 and it is the block's slowest clock pin in both releases. The new gate's leaves read 21.9 ps at
 most. ``make demo-eco-leaves`` failed on a list that names a flop the database lacks, as it
 should.
+
+One rebuild from an empty build folder (rc2)
+--------------------------------------------
+
+Run rc2 rebuilt both releases from a clean clone in an empty build folder
+(``/var/cache/lce-rc2``). ``make final NUM_THREADS=8 RUN_NAME=rc2`` ran release 1.0's stages at
+commit 839452f in 87 minutes, beside other runs. The clone was then taken to commit a29a260,
+whose stage inputs are the same (``make -n final`` named no stage to rerun), and
+``make -j2 --output-sync=target signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=5 RUN_NAME=rc2`` ran
+both releases' sign-off, release 1.1's patch, resynthesis, functional ECO, timing ECO and
+finishing, and both releases' own checks and views. The runs with ``--release`` followed in the
+same folder, each with its own ``--out``: release 1.0's once its views had passed, and release
+1.1's beside release 1.1's run with ``--record``.
+
+Every database that rc2 built is byte for byte the one that rel1, rc0 or rc1 built:
+
+.. code-block:: text
+
+   886c2b6e6cc88b0dc89c845248d8ee35  build/lce/route/5_route.odb        (rel1, rc0, rc2)
+   84d3410663f11f819058b8c8770c8867  build/lce/final/6_final.v          (rel1, rc0, rc2)
+   3a2263c7921cefbe07b140890e760156  build/lce_eco/synth/1_synth.v      (rc1, rc2)
+   d2b301a178ae350c0a058f4b9c0c05dd  build/lce_eco/route/5_route.odb    (rc1, rc2)
+   19bfdf1a27c96a43e247617970c7e2d1  build/lce_eco/eco/5_eco.odb        (rc1, rc2)
+   655354ea1886a89f27a7f149d07ec89f  build/lce_eco/final/6_final.v      (rc1, rc2)
+
+The functional ECO's routing took the same three attempts as in rc1 (57, 8 and 0 violations
+against held nets; 67, 5 and 0 among rerouted nets), and ``runs/signoff.csv`` came out of both
+runs with ``--record`` unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run in rc2
+     - Verdict
+   * - ``signoff run signoff/lce.toml --record``
+     - ``SIGNOFF PASS lce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+   * - ``signoff run signoff/lce.toml --release``
+     - ``SIGNOFF PASS lce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - ``signoff run signoff/lce_eco.toml --record``
+     - ``SIGNOFF PASS lce-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``
+   * - ``signoff run signoff/lce_eco.toml --release``
+     - ``SIGNOFF PASS lce-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+   * - Release 1.0: ``make checks report-clock-tree prove-mutants check-random-start``, ``make handoff``
+     - every check passed; ``check_views PASS``
+
+What failed: after release 1.1's sign-off had passed, ``eco-signoff`` ran ``eco-checks`` and
+``eco-bench-full`` in one sub-make, which ``make -j2`` ran side by side. Both built the patched
+bench, and the second stopped on its stamp (``nothing to commit, since no status was taken
+before the recipe``); the full-range run in the other passed (``ZERO_PIXELS 07000000 after frame
+131``, ``BENCH PASS``). ``eco-signoff`` now runs them one after another (commit b2b8439). In the
+same folder, at that commit, ``make eco-checks``, ``make eco-bench-full`` and ``make
+eco-handoff`` then ran on rc2's database of release 1.1, which the stamps kept, and every one
+passed with the same figures as on rc1's database: latency 17 cycles for all 26,534 pairs, stage
+balance 70.8 ps (L3 71.2 ps to L9 142.0 ps), 11 loads at most, SLVT 0.28% of 88,388 cells,
+four-state in the patched RTL and the final netlist, all 16 chains shifting, the clock-tree
+report, 18 loaded leaves with 36.7 ps at most at TT, ``ZERO_PIXELS 07000000 after frame 131``
+with ``BENCH PASS``, and ``check_views PASS``. ``make eco-picture`` drew the same file as on rc1.

@@ -261,7 +261,17 @@ something.
      - 11,173
      - 12-release-1.1
    * - rc1
-     - final and sign-off of both releases (``--record``; 1.0 also ``--release``); figures from sign-off
+     - final and sign-off of both releases (``--record`` and ``--release``; 1.1's ``--release``, own checks and views a day later); figures from sign-off
+     - 88,388
+     - 0 (+42.1)
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 11,256
+     - 12-release-1.1
+   * - rc2
+     - both releases from an empty build folder, sign-off with ``--record`` and ``--release``; the same databases as rel1 and rc1; figures from sign-off
      - 88,388
      - 0 (+42.1)
      - 0

@@ -18,11 +18,15 @@ and register interface sit near their pins on the west and south edges.
 
 Release 1.0 is commit 718b141 (tag `v1.0`) and its figures come from run rel1: `make signoff` from
 a clean checkout in an empty build folder, with its whole sign-off run and the project's own checks
-on the same database (`runs/08-release.rst`). Run rc0 rebuilt the same routed database byte for
-byte at a later commit (`runs/12-release-1.1.rst`). Release 1.1 is the functional ECO of
-`eco/rtl.patch` on that database, and its figures come from the release run rc1 (`runs/12-release-1.1.rst`): release 1.0 rebuilt in an empty build folder, then `make -j2 signoff SIGNOFF_FLAGS=--record` at commit 77b85f3 with the ECO stage scripts of commit c257e6f, which gave `SIGNOFF PASS lce-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`. Its own checks, views and the run with `--release` come from rc1's database too, in runs at commit 839452f.
+on the same database (`runs/08-release.rst`). Release 1.1 is the functional ECO of
+`eco/rtl.patch` on that database, and its figures come from run rc2 (`runs/12-release-1.1.rst`):
+a clean clone in an empty build folder, release 1.0's stages at commit 839452f and then `make -j2
+signoff SIGNOFF_FLAGS=--record` at commit a29a260, with the same stage inputs, followed by both
+runs with `--release`. rc2 rebuilt release 1.0's routed database and final netlist byte for byte
+as rel1 built them, and release 1.1's as the earlier release run rc1 built them. Release 1.1's own
+checks and views ran on rc2's database at commit b2b8439.
 
-| Target | Specification | Release 1.0 (rel1) | Release 1.1 (rc1, `--record`) | Met |
+| Target | Specification | Release 1.0 (rel1) | Release 1.1 (rc2) | Met |
 |---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 941 ps | +40.3 ps worst slack (func, SS) | +42.1 ps (func, SS) | yes |
 | Hold at SS, TT and FF, both modes | 0 ps or more (1.1: 10 ps at FF, for flat timing at the chip) | +6.3 ps worst (FF, func and shift) | +11.7 ps worst (FF, shift; +11.9 ps func) | yes |
@@ -62,7 +66,10 @@ levels, faults, record`, and the run with the release bars (`--release`) ended
 The function step of 718b141 fails in CI, because it ran the goals, and the locked die-area goal
 needs a routed database that CI does not build. Later commits leave the goals to whole sign-off
 runs. Release 1.0's RTL, bench and flow scripts are unchanged since, and run rc0 rebuilt its
-routed database and final netlist byte for byte from an empty build folder (runs rc0 and rc1, `runs/12-release-1.1.rst`). In rc1 its sign-off run with `--record` ended `SIGNOFF PASS lce: 27 passed`, with the lock check not applicable in that folder, and its own checks passed.
+routed database and final netlist byte for byte from an empty build folder, and so did run rc2
+(`runs/12-release-1.1.rst`). In rc2 its sign-off runs ended `SIGNOFF PASS lce: 28 passed` with
+`--record` and `SIGNOFF PASS lce: 29 passed` with `--release`, and its own checks, the mutant
+proof, the random-start bench and the view check passed.
 
 The RTL was frozen at commit 1668e70 and is now locked with the bench. Timing figures that touch
 the SRAMs rest on their typical-only views with a 10% derate, and SRAM power is the specified
@@ -76,34 +83,37 @@ described in `tests/checks/README.rst`.
 Release 1.1 adds the ZERO_PIXELS register (0x0014) and raises the ID to version 2. The change is a
 patch to a copy of the RTL and the bench (`eco/`), resynthesized as the reference of equivalence
 and implemented on release 1.0's routed database by adding cells only (`runs/11-eco-zero-pixels.rst`).
-Release 1.1 passed its sign-off run with `--record` in the release run rc1: `SIGNOFF PASS lce-eco:
-29 passed; not applicable: antenna, rebuilt, levels, faults, record`, with equivalence to the
+Release 1.1 is tag `v1.1`, and it is signed off in run rc2 from an empty build folder: `signoff run
+signoff/lce_eco.toml --record` ended `SIGNOFF PASS lce-eco: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record`, and the run with the release bars ended `SIGNOFF PASS lce-eco:
+30 passed; not applicable: antenna, rebuilt, levels, faults`. Sign-off judged equivalence to the
 resynthesized patched RTL, the frozen layout (700 cells added, none moved, removed or resized),
 the new crossing, gate-level simulation of the patched bench, DRC, LVS, routing, electrical, setup
 (+42.1 ps) and hold (+11.7 ps at FF in both modes, against the 10 ps that a hard macro keeps for
-flat timing at the chip). In the same run release 1.0 passed with `--record` and then with
-`--release` (`SIGNOFF PASS lce: 29 passed`). On rc1's database of release 1.1, at commit 839452f,
-the run with the release bars ended `SIGNOFF PASS lce-eco: 30 passed; not applicable: antenna,
-rebuilt, levels, faults`, `make eco-checks` passed every own check (latency, stage balance, lane
-fanout, SLVT share, four-state simulation of the patched RTL and the final netlist, shift through
-all 16 chains, clock-tree report), `make eco-handoff` wrote the views and their check passed, and
-the full count range (`+test=zero_full`, COUNT 2^24) passed. The first full-range run was judged
-by the wrong line of its log, which the recipe now reads correctly (`runs/12-release-1.1.rst`).
+flat timing at the chip). In the same run release 1.0 passed again, with `--record` (28 passed)
+and with `--release` (`SIGNOFF PASS lce: 29 passed`). On rc2's database of release 1.1, `make
+eco-checks` passed every own check (latency, stage balance, lane fanout, SLVT share, four-state
+simulation of the patched RTL and the final netlist, shift through all 16 chains, the clock-tree
+report and the slew on the 18 clock leaves that the ECO loaded, 36.7 ps at most at TT), the full
+count range (`+test=zero_full`, COUNT 2^24) passed, and `make eco-handoff` wrote the views and
+their check passed. `make signoff` itself stopped in rc2 after release 1.1's sign-off had
+passed, because two sub-makes built the patched bench at once; `eco-signoff` now runs them one
+after another, and the checks ran at that commit (`runs/12-release-1.1.rst`).
 The trial eco1 had failed sign-off on electrical (the read flag at 54 fF, 0.67 ns of slew on the
 hold bus) and routing (one M2 end-of-line keep-out beside a new flop), which the flow now avoids by
 buffering the ECO's own long nets and rerouting held wires near new cells.
 
 ![Cells that the ECO of release 1.1 added](doc/images/lce_eco_cells.png)
 
-The picture (`make eco-picture`, `scripts/draw_eco.py`, drawn from rc1's final DEFs of both
-releases) shows the 700 cells that the ECO added, enlarged so that they show at this scale, over
+The picture (`make eco-picture`, `scripts/draw_eco.py`, from the final DEFs of both releases;
+rc1 and rc2 drew the same file) shows the 700 cells that the ECO added, enlarged so that they show at this scale, over
 release 1.0's cells in grey. The count and hold registers sit at the output stage in the east, the
 fabric register beside the register slave in the south-west, and the patched logic and the buffers
 of the long nets lie along the path between them. The hold buffers of shift mode are spread over
 the restitched chains. No cell of release 1.0 is gone from the DEF.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed all 7 steps on commit a29a260 in 1,053
-seconds, while a release run loaded the machine.
+CI (`.ci/run` on a clean clone with an empty HOME) passed all 7 steps on commit b2b8439 in 877
+seconds. The commit after it, tagged `v1.1`, changes only this README and the run records.
 
 ## Using the repository
 
