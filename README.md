@@ -112,6 +112,29 @@ fabric register beside the register slave in the south-west, and the patched log
 of the long nets lie along the path between them. The hold buffers of shift mode are spread over
 the restitched chains. No cell of release 1.0 is gone from the DEF.
 
+### Open points
+
+Nothing is listed in `signoff/pending`. These points stay open:
+
+- The SRAMs have typical-only timing views (a 10% derate stands in at SS and FF), and SRAM power
+  is the specified estimate.
+- The one surviving mutant of release 1.0 is settled by the project's own proof
+  (`make prove-mutants`), not by a test.
+- The view check (`scripts/check_views.py`) compares the Liberty views with flat timing from the
+  same OpenSTA that wrote them, so it cannot see an error that both share.
+- Release 1.1's ECO check by tiles fails on violations against held wires, but only lists those
+  among rerouted nets alone (`eco_check_own.txt`), since it finds 680 of that kind on release
+  1.0's whole routing, which the router and sign-off passed; the last attempt in rc1 and rc2 had
+  none of either kind. Sign-off's DRC samples windows.
+- The ECO rerouted 3,166 nets for 894 nets whose pins changed, because held wires within 0.2 um
+  of an added cell are rerouted too (`runs/11-eco-zero-pixels.rst`).
+- The running count's bit 24 (`u_output_stage.zero_count[24]_reg`) changes no output. A frame
+  holds at most 2^24 pixels, so the count reaches 2^24 only with a full frame's last pair, whose
+  sum the hold register takes from the adder, and the next frame's first pair starts from 0
+  whatever the flop holds. The flop is one of the 76 new ones. It came to light when a mutant
+  that drops that bit passed the full-range run (`make demo-eco-bench-full` now drops the hold
+  register's bit 24 instead).
+
 CI (`.ci/run` on a clean clone with an empty HOME) passed all 7 steps on commit b2b8439 in 877
 seconds. The commit after it, tagged `v1.1`, changes only this README and the run records.
 
