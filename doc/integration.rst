@@ -22,6 +22,10 @@ Hand-off views
 ``make handoff`` writes the views of one final database into ``handoff/`` beside it, which is
 ``build/lce/handoff/`` by default. Set ``BUILD_DIR`` to take another run, as in
 ``make handoff BUILD_DIR=build/flow/r5``, or run ``make signoff``, which builds the views last. No view is kept in the repository.
+``make eco-handoff`` writes release 1.1's views the same way into ``build/lce_eco/handoff/``. Its LEF is
+byte for byte release 1.0's (run rc2), since the ECO keeps the outline, pins, grid and
+obstructions. Take release 1.1's Liberty views, netlist and parasitics, since the new registers
+load the clock trees.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +331,8 @@ No port register lies further from the mean arrival of its clock than the limit,
      - 156.1, 114.2, 89.6 (limit 500)
 
 The same run put the slowest clock edge at TT at 32.9 ps (``scan_lockup_2_1``), within the 60 ps
-limit. ``make report-clock-tree`` gives every group of clock pins with sign-off's parasitics of each
+limit. In release 1.1 that latch's leaf, ``clknet_4_7__leaf_hclk``, carries two of the new
+registers, and the same pin reads 36.7 ps (run rc2, ``make eco-leaves``). ``make report-clock-tree`` gives every group of clock pins with sign-off's parasitics of each
 corner, as below for run r5 (functional mode, rising edges, ps).
 
 .. list-table::
