@@ -136,7 +136,7 @@ Nothing is listed in `signoff/pending`. These points stay open:
   register's bit 24 instead).
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed all 7 steps on commit b2b8439 in 877
-seconds. The commits after it, up to tag `v1.1`, change only this README and the run records.
+seconds. The commits after it, up to tag `v1.1`, change only documents and run records.
 
 ## Using the repository
 
