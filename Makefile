@@ -9,18 +9,28 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC ?= constraints/lce.func.sdc
 SDC_SHIFT ?= constraints/lce.shift.sdc
 
+# Stage scripts and the reports that they source
+# A grade of its own runs a copy of them whose setup.tcl ends in the grade's settings.
+FLOW_DIR ?= flow
+FLOW_SCRIPTS ?= scripts
+GRADE_SETTINGS ?=
+
+# Detailed routing holds up to 28 GB, so no two routing stages of any build in this checkout run
+# at once
+ROUTE_LOCK ?= build/route.lock
+
 # Yosys's ABC hangs with a long TMPDIR
 export TMPDIR = /tmp
 
 # Draw pictures without a display
 export QT_QPA_PLATFORM = offscreen
-export FLOW_HOME NUM_THREADS BUILD_DIR RUN_NAME RUN_RECORD RTL_FILES SDC_FUNC SDC_SHIFT
+export FLOW_HOME NUM_THREADS BUILD_DIR RUN_NAME RUN_RECORD RTL_FILES SDC_FUNC SDC_SHIFT FLOW_DIR FLOW_SCRIPTS
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 YOSYS = yosys
 LOG_DIR = $(BUILD_DIR)/logs
 REPORT_DIR = $(BUILD_DIR)/reports
-SETUP = flow/lce/setup.tcl flow/lib/flow.tcl
+SETUP = $(FLOW_DIR)/lce/setup.tcl $(FLOW_DIR)/lib/flow.tcl
 CONSTRAINTS = $(SDC_FUNC) $(SDC_SHIFT)
 
 SYNTH = $(BUILD_DIR)/synth/1_synth.v
@@ -69,6 +79,24 @@ ADOPT ?= $(STAMPED)
 adopt-stamps:
 	@$(foreach name,$(ADOPT),$(STAMP) adopt $(call stamp_arguments,$(name)) &&) true
 
+# A grade's copy of the stage scripts, with its settings after release 1.x's setup.tcl
+ifneq ($(FLOW_DIR),flow)
+FLOW_SOURCES = $(wildcard flow/lce/*.tcl flow/lce/*.py flow/lib/*.tcl)
+FLOW_COPIES = $(patsubst flow/%,$(FLOW_DIR)/%,$(FLOW_SOURCES)) $(FLOW_SCRIPTS)/report_stages.tcl \
+  $(FLOW_SCRIPTS)/report_fanout.tcl
+$(eval $(call stamped,flow_copy,$(FLOW_DIR)/lce/setup.tcl,$(FLOW_SOURCES) scripts/report_stages.tcl \
+  scripts/report_fanout.tcl $(GRADE_SETTINGS),GRADE_SETTINGS,))
+$(filter-out $(FLOW_DIR)/lce/setup.tcl,$(FLOW_COPIES)): $(FLOW_DIR)/lce/setup.tcl ;
+$(FLOW_DIR)/lce/setup.tcl:
+	@test -n "$(GRADE_SETTINGS)" || { echo "FLOW_DIR=$(FLOW_DIR) needs GRADE_SETTINGS"; exit 1; }
+	@echo "Copying the stage scripts to $(FLOW_DIR) with $(GRADE_SETTINGS)"
+	@rm -rf $(FLOW_DIR) $(FLOW_SCRIPTS) && mkdir -p $(FLOW_DIR) $(FLOW_SCRIPTS)
+	@cp -r flow/lce flow/lib $(FLOW_DIR)/
+	@cp scripts/report_stages.tcl scripts/report_fanout.tcl $(FLOW_SCRIPTS)/
+	@{ echo; echo "# Settings of the grade, copied from $(GRADE_SETTINGS)"; cat $(GRADE_SETTINGS); } >> $@
+	$(call stamp_done,flow_copy)
+endif
+
 # Run a stage script and keep its log
 define run_stage
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -90,39 +118,39 @@ final: $(FINAL)
 # Settings that the stage scripts read
 STAGE_SETTINGS = FLOW_HOME NUM_THREADS
 
-$(eval $(call stamped,synth,$(SYNTH),$(RTL_FILES) flow/lce/synth.tcl flow/lce/setup.tcl,FLOW_HOME))
+$(eval $(call stamped,synth,$(SYNTH),$(RTL_FILES) $(FLOW_DIR)/lce/synth.tcl $(FLOW_DIR)/lce/setup.tcl,FLOW_HOME))
 $(SYNTH):
 	@mkdir -p $(@D) $(LOG_DIR) $(REPORT_DIR)
 	@echo "Running synth"
-	@NETLIST=$@ REPORT_DIR=$(REPORT_DIR) $(YOSYS) -c flow/lce/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 || \
+	@NETLIST=$@ REPORT_DIR=$(REPORT_DIR) $(YOSYS) -c $(FLOW_DIR)/lce/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 || \
 	  { tail -30 $(LOG_DIR)/1_synth.log; exit 1; }
 	@grep -A1 "Chip area" $(REPORT_DIR)/synth_stat.txt
 	$(call stamp_done,synth)
 
-$(eval $(call stamped,floorplan,$(FLOORPLAN),flow/lce/floorplan.tcl flow/lce/pdn.tcl flow/lce/scan.tcl $(SETUP) \
+$(eval $(call stamped,floorplan,$(FLOORPLAN),$(FLOW_DIR)/lce/floorplan.tcl $(FLOW_DIR)/lce/pdn.tcl $(FLOW_DIR)/lce/scan.tcl $(SETUP) \
   $(CONSTRAINTS),$(STAGE_SETTINGS),synth))
 $(FLOORPLAN):
-	$(call run_stage,2_floorplan,flow/lce/floorplan.tcl)
+	$(call run_stage,2_floorplan,$(FLOW_DIR)/lce/floorplan.tcl)
 	$(call stamp_done,floorplan)
 
-$(eval $(call stamped,place,$(PLACE),flow/lce/place.tcl flow/lce/scan.tcl scripts/report_stages.tcl $(SETUP) \
+$(eval $(call stamped,place,$(PLACE),$(FLOW_DIR)/lce/place.tcl $(FLOW_DIR)/lce/scan.tcl $(FLOW_SCRIPTS)/report_stages.tcl $(SETUP) \
   $(CONSTRAINTS),$(STAGE_SETTINGS),floorplan))
 $(PLACE):
-	$(call run_stage,3_place,flow/lce/place.tcl)
+	$(call run_stage,3_place,$(FLOW_DIR)/lce/place.tcl)
 	$(call stamp_done,place)
 
-$(eval $(call stamped,cts,$(CTS),flow/lce/clock.tcl flow/lce/clock_repair.tcl scripts/report_stages.tcl $(SETUP) \
+$(eval $(call stamped,cts,$(CTS),$(FLOW_DIR)/lce/clock.tcl $(FLOW_DIR)/lce/clock_repair.tcl $(FLOW_SCRIPTS)/report_stages.tcl $(SETUP) \
   $(CONSTRAINTS),$(STAGE_SETTINGS),place))
 $(CTS):
-	$(call run_stage,4_1_tree,flow/lce/clock.tcl)
-	$(call run_stage,4_2_shift,flow/lce/clock_repair.tcl,REPAIR_MODE=shift)
-	$(call run_stage,4_3_func,flow/lce/clock_repair.tcl,REPAIR_MODE=func)
+	$(call run_stage,4_1_tree,$(FLOW_DIR)/lce/clock.tcl)
+	$(call run_stage,4_2_shift,$(FLOW_DIR)/lce/clock_repair.tcl,REPAIR_MODE=shift)
+	$(call run_stage,4_3_func,$(FLOW_DIR)/lce/clock_repair.tcl,REPAIR_MODE=func)
 	$(call stamp_done,cts)
 
-$(eval $(call stamped,route,$(ROUTE),flow/lce/route.tcl scripts/report_stages.tcl $(SETUP) $(CONSTRAINTS),\
+$(eval $(call stamped,route,$(ROUTE),$(FLOW_DIR)/lce/route.tcl $(FLOW_SCRIPTS)/report_stages.tcl $(SETUP) $(CONSTRAINTS),\
   $(STAGE_SETTINGS),cts))
 $(ROUTE):
-	$(call run_stage,5_route,flow/lce/route.tcl)
+	$(call run_stage,5_route,$(FLOW_DIR)/lce/route.tcl,flock $(ROUTE_LOCK))
 	$(call stamp_done,route)
 
 # Repair timing on the extracted routed database, rerouting only the nets that change while
@@ -135,17 +163,17 @@ ECO_ATTEMPTS ?= 3
 ECO_SPEF ?=
 ECO_HOLD_MARGIN ?=
 export ECO_SPEF ECO_HOLD_MARGIN
-$(eval $(call stamped,eco,$(ECO),flow/lce/eco.tcl flow/lce/eco_extract.tcl flow/lce/eco_route.tcl \
-  flow/lce/eco_lib.tcl flow/lce/eco_check.tcl scripts/report_stages.tcl $(SETUP) $(CONSTRAINTS) $(ECO_SPEF),\
+$(eval $(call stamped,eco,$(ECO),$(FLOW_DIR)/lce/eco.tcl $(FLOW_DIR)/lce/eco_extract.tcl $(FLOW_DIR)/lce/eco_route.tcl \
+  $(FLOW_DIR)/lce/eco_lib.tcl $(FLOW_DIR)/lce/eco_check.tcl $(FLOW_SCRIPTS)/report_stages.tcl $(SETUP) $(CONSTRAINTS) $(ECO_SPEF),\
   $(STAGE_SETTINGS) ECO_SPEF ECO_HOLD_MARGIN,route))
 $(ECO):
-	$(call run_stage,5_2_extract,flow/lce/eco_extract.tcl)
-	$(call run_stage,5_3_eco,flow/lce/eco.tcl)
+	$(call run_stage,5_2_extract,$(FLOW_DIR)/lce/eco_extract.tcl)
+	$(call run_stage,5_3_eco,$(FLOW_DIR)/lce/eco.tcl)
 	@for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	  echo "Running 5_4_eco_route, attempt $$attempt"; \
-	  $(OPENROAD) flow/lce/eco_route.tcl > $(LOG_DIR)/5_4_eco_route_$$attempt.log 2>&1 || \
+	  flock $(ROUTE_LOCK) $(OPENROAD) $(FLOW_DIR)/lce/eco_route.tcl > $(LOG_DIR)/5_4_eco_route_$$attempt.log 2>&1 || \
 	    { tail -30 $(LOG_DIR)/5_4_eco_route_$$attempt.log; exit 1; }; \
-	  if $(OPENROAD) flow/lce/eco_check.tcl > $(LOG_DIR)/5_5_eco_check_$$attempt.log 2>&1; then \
+	  if $(OPENROAD) $(FLOW_DIR)/lce/eco_check.tcl > $(LOG_DIR)/5_5_eco_check_$$attempt.log 2>&1; then \
 	    grep -h "^stage=" $(LOG_DIR)/5_5_eco_check_$$attempt.log || true; \
 	    exit 0; \
 	  fi; \
@@ -160,10 +188,10 @@ ECO_DEMO_ODB ?= $(ROUTE)
 demo-eco-guards:
 	ECO_DEMO_ODB=$(ECO_DEMO_ODB) $(OPENROAD) tests/eco/demo_guards.tcl
 
-$(eval $(call stamped,final,$(FINAL),flow/lce/finish.tcl flow/lce/gds.py scripts/report_stages.tcl \
-  scripts/report_fanout.tcl $(SETUP) $(CONSTRAINTS),$(STAGE_SETTINGS),eco))
+$(eval $(call stamped,final,$(FINAL),$(FLOW_DIR)/lce/finish.tcl $(FLOW_DIR)/lce/gds.py $(FLOW_SCRIPTS)/report_stages.tcl \
+  $(FLOW_SCRIPTS)/report_fanout.tcl $(SETUP) $(CONSTRAINTS),$(STAGE_SETTINGS),eco))
 $(FINAL):
-	$(call run_stage,6_final,flow/lce/finish.tcl)
+	$(call run_stage,6_final,$(FLOW_DIR)/lce/finish.tcl)
 	$(call stamp_done,final)
 
 # The finishing stage writes these beside its database
@@ -176,8 +204,8 @@ FLOW_CHECKS = ci-flow-func ci-flow-shift
 .PHONY: ci-flow $(FLOW_CHECKS)
 ci-flow: $(FLOW_CHECKS)
 
-$(FLOW_CHECKS): ci-flow-%: $(PLACE) flow/lce/check.tcl
-	$(call run_stage,check_$*,flow/lce/check.tcl,CHECK_MODE=$*)
+$(FLOW_CHECKS): ci-flow-%: $(PLACE) $(FLOW_DIR)/lce/check.tcl
+	$(call run_stage,check_$*,$(FLOW_DIR)/lce/check.tcl,CHECK_MODE=$*)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
@@ -187,6 +215,7 @@ include checks.mk
 include formal.mk
 include handoff.mk
 include eco.mk
+include grade.mk
 
 .PHONY: ci ci-model ci-function ci-function-eco ci-early ci-floorplan signoff
 
@@ -211,17 +240,24 @@ ci-early:
 ci-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# Rebuild both releases to GDS and sign them off: release 1.0 with its own checks, the mutant
-# proof, the random-start bench and its views, and release 1.1 with its own checks and views;
-# SIGNOFF_FLAGS takes --record or --release
-# Sign-off refuses the two flags in one run, so a release records its figures first. Under
-# make -j2 the two sign-off runs go side by side, so give each half the threads in SIGNOFF_JOBS.
-SIGNOFF_FLAGS ?=
+# Rebuild the three releases to GDS and sign them off: release 1.0 with its own checks, the
+# mutant proof, the random-start bench and its views, release 1.1 with its own checks, the full
+# count range and its views, and release 2.0 with its own checks and views
+# With SIGNOFF_RELEASE=1 each release records its figures and then runs the release bars in a
+# folder of its own, since sign-off refuses --record and --release in one run. Under make -j3 the
+# sign-off runs go side by side, so give each a third of the threads in SIGNOFF_JOBS.
+SIGNOFF_RELEASE ?=
 SIGNOFF_JOBS ?= $(NUM_THREADS)
+define signoff_run
+	signoff run $(1) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RELEASE),--record)
+	$(if $(SIGNOFF_RELEASE),signoff run $(1) -j $(SIGNOFF_JOBS) --release --out build/signoff/$(2)-release)
+endef
+
 .PHONY: release-signoff
-signoff: release-signoff eco-signoff
+signoff: release-signoff eco-signoff grade-signoff
+	$(MAKE) --no-print-directory grade-handoff
 
 release-signoff: $(FINAL)
-	signoff run signoff/lce.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_run,signoff/lce.toml,lce)
 	$(MAKE) --no-print-directory checks report-clock-tree prove-mutants check-random-start
 	$(MAKE) --no-print-directory handoff

@@ -44,7 +44,7 @@ $(ECO_SOURCES):
 define eco_route_loop
 	@for attempt in $$(seq $(3)); do \
 	  echo "Running ECO routing in $(1), attempt $$attempt"; \
-	  BUILD_DIR=$(1) $(OPENROAD) flow/lce/eco_route.tcl > $(1)/logs/eco_route_$$attempt.log 2>&1 || \
+	  BUILD_DIR=$(1) flock $(ROUTE_LOCK) $(OPENROAD) flow/lce/eco_route.tcl > $(1)/logs/eco_route_$$attempt.log 2>&1 || \
 	    { tail -30 $(1)/logs/eco_route_$$attempt.log; exit 1; }; \
 	  if BUILD_DIR=$(1) $(OPENROAD) $(2) > $(1)/logs/eco_check_$$attempt.log 2>&1; then \
 	    grep -h "^stage=" $(1)/logs/eco_check_$$attempt.log || true; \
@@ -91,7 +91,7 @@ $(ECO_FUNCTION):
 	  script=flow/lce/eco_reroute.tcl; [ $$attempt = 1 ] && script=flow/lce/eco_route.tcl; \
 	  echo "Running $$script, attempt $$attempt"; \
 	  log=$(ECO_FUNCTION_DIR)/logs/eco_route_$$attempt.log; \
-	  if ! BUILD_DIR=$(ECO_FUNCTION_DIR) $(OPENROAD) $$script > $$log 2>&1; then \
+	  if ! BUILD_DIR=$(ECO_FUNCTION_DIR) flock $(ROUTE_LOCK) $(OPENROAD) $$script > $$log 2>&1; then \
 	    tail -3 $$log; grep -q "next attempt" $$log && continue; exit 1; \
 	  fi; \
 	  log=$(ECO_FUNCTION_DIR)/logs/eco_check_$$attempt.log; \
@@ -236,7 +236,7 @@ eco-chain-table: $(ECO_FUNCTION)
 # One after another: the checks and the full-range run build the same bench, and under make -j
 # two sub-makes building it at once race for its stamp.
 eco-signoff: $(ECO_FINAL)
-	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_run,$(ECO_SIGNOFF),lce-eco)
 	$(MAKE) --no-print-directory eco-checks
 	$(MAKE) --no-print-directory eco-bench-full
 	$(MAKE) --no-print-directory eco-handoff

@@ -24,8 +24,12 @@ define run_handoff
 endef
 
 # Check the views in a folder against flat timing of the same database
+# Set VIEWS_SAME_FOOTPRINT to an abstract that lce.lef must equal in outline and pins.
+VIEWS_SAME_FOOTPRINT ?=
 check_views_in = python3 scripts/check_views.py --handoff $(1) --final $(FINAL_DIR) \
-  --flat-ss $(HANDOFF_WORK)/flat_ss.txt --flat-ff $(HANDOFF_WORK)/flat_ff.txt
+  --flat-ss $(HANDOFF_WORK)/flat_ss.txt --flat-ff $(HANDOFF_WORK)/flat_ff.txt \
+  --func-sdc $(SDC_FUNC) --shift-sdc $(SDC_SHIFT) \
+  $(if $(VIEWS_SAME_FOOTPRINT),--same-footprint $(VIEWS_SAME_FOOTPRINT))
 
 .PHONY: handoff check-views check-views-demo picture
 
@@ -46,34 +50,34 @@ $(addprefix $(HANDOFF_DIR)/lce.,$(HANDOFF_COPIES)): $(HANDOFF_DIR)/lce.%:
 	$(call stamp_done,handoff_$*)
 
 # Abstract, timing models and constraints
-$(eval $(call stamped,handoff_lef,$(HANDOFF_DIR)/lce.lef,flow/lce/handoff_lef.tcl,,final))
+$(eval $(call stamped,handoff_lef,$(HANDOFF_DIR)/lce.lef,$(FLOW_DIR)/lce/handoff_lef.tcl,,final))
 $(HANDOFF_DIR)/lce.lef:
-	$(call run_handoff,handoff_lef,$(HANDOFF_OPENROAD) flow/lce/handoff_lef.tcl)
+	$(call run_handoff,handoff_lef,$(HANDOFF_OPENROAD) $(FLOW_DIR)/lce/handoff_lef.tcl)
 	$(call stamp_done,handoff_lef)
 
 HANDOFF_CORNERS = ss ff
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stamped,handoff_$(corner)_lib,$(HANDOFF_DIR)/lce_$(corner).lib,\
-  flow/lce/views.tcl $(SETUP) $(SDC_FUNC) $(FINAL_DIR)/6_final.spef,FLOW_HOME,final)))
+  $(FLOW_DIR)/lce/views.tcl $(SETUP) $(SDC_FUNC) $(FINAL_DIR)/6_final.spef,FLOW_HOME,final)))
 
 $(HANDOFF_LIBS): $(HANDOFF_DIR)/lce_%.lib:
-	$(call run_handoff,views_$(if $(filter ff,$*),fast,slow),$(HANDOFF_OPENROAD) flow/lce/views.tcl,\
+	$(call run_handoff,views_$(if $(filter ff,$*),fast,slow),$(HANDOFF_OPENROAD) $(FLOW_DIR)/lce/views.tcl,\
 	  VIEW_CORNER=$(if $(filter ff,$*),fast,slow))
 	$(call stamp_done,handoff_$*_lib)
 
 HANDOFF_SDC_VIEWS = func shift func_ff shift_ff
 $(foreach view,$(HANDOFF_SDC_VIEWS),$(eval $(call stamped,handoff_$(view)_sdc,$(HANDOFF_DIR)/lce_$(view).sdc,\
-  flow/lce/handoff_sdc.tcl $(SETUP) $(CONSTRAINTS) $(FINAL_DIR)/6_final.spef,FLOW_HOME,final)))
+  $(FLOW_DIR)/lce/handoff_sdc.tcl $(SETUP) $(CONSTRAINTS) $(FINAL_DIR)/6_final.spef,FLOW_HOME,final)))
 
 $(HANDOFF_SDCS): $(HANDOFF_DIR)/lce_%.sdc:
-	$(call run_handoff,sdc_$*,$(HANDOFF_OPENROAD) flow/lce/handoff_sdc.tcl,HANDOFF_MODE=$(firstword $(subst _, ,$*)) \
+	$(call run_handoff,sdc_$*,$(HANDOFF_OPENROAD) $(FLOW_DIR)/lce/handoff_sdc.tcl,HANDOFF_MODE=$(firstword $(subst _, ,$*)) \
 	  VIEW_CORNER=$(if $(findstring _ff,$*),fast,slow))
 	$(call stamp_done,handoff_$*_sdc)
 
 HANDOFF_STAMPS = $(addprefix handoff_,$(HANDOFF_COPIES) lef $(addsuffix _lib,$(HANDOFF_CORNERS)) \
   $(addsuffix _sdc,$(HANDOFF_SDC_VIEWS)))
-$(eval $(call stamped,handoff_readme,$(HANDOFF_DIR)/README.txt,flow/lce/handoff_readme.py,,$(HANDOFF_STAMPS)))
+$(eval $(call stamped,handoff_readme,$(HANDOFF_DIR)/README.txt,$(FLOW_DIR)/lce/handoff_readme.py,,$(HANDOFF_STAMPS)))
 $(HANDOFF_DIR)/README.txt:
-	python3 flow/lce/handoff_readme.py --handoff $(HANDOFF_DIR) --final $(FINAL_DIR)
+	python3 $(FLOW_DIR)/lce/handoff_readme.py --handoff $(HANDOFF_DIR) --final $(FINAL_DIR)
 	$(call stamp_done,handoff_readme)
 
 # Flat port timing of the final database at each corner
@@ -85,7 +89,8 @@ $(FLAT_TABLES): $(HANDOFF_WORK)/flat_%.txt:
 	  SDC=$(SDC_FUNC) CORNER=$(if $(filter ff,$*),fast,slow) OUT=$@)
 	$(call stamp_done,flat_$*)
 
-# Show the check failing on a LEF without one pin, a moved setup figure and swapped pin sides
+# Show the check failing on a LEF without one pin, a moved setup figure, swapped pin sides and a
+# reference abstract with one pin moved
 VIEWS_DEMO = $(HANDOFF_WORK)/demo
 
 check-views-demo: $(FLAT_TABLES)
@@ -107,6 +112,11 @@ check-views-demo: $(FLAT_TABLES)
 	  $(call check_views_in,$(VIEWS_DEMO)/lib))
 	$(call expect_failure,check_views_spec,pin pix_out_tdata.* is not in the north half of the east edge,600,\
 	  $(call check_views_in,$(VIEWS_DEMO)/spec) --spec tests/cases/check_views_pin_table.rst)
+	@awk '/^  PIN st_out_tready$$/ {pin = 1} pin && $$1 == "RECT" {pin = 0; \
+	  $$0 = sprintf("        RECT %s %.3f %s %.3f ;", $$2, $$3 + 0.864, $$4, $$5 + 0.864)} {print}' \
+	  $(HANDOFF_DIR)/lce.lef > $(VIEWS_DEMO)/lce_moved_pin.lef
+	$(call expect_failure,check_views_footprint,footprint: pin st_out_tready PORT .* differs from,600,\
+	  $(call check_views_in,$(HANDOFF_DIR)) --same-footprint $(VIEWS_DEMO)/lce_moved_pin.lef)
 
 # Picture of the final layout, each unit in its own colour
 picture: $(HANDOFF_DIR)/lce_layout.png
