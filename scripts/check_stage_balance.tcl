@@ -1,7 +1,5 @@
 # Lane stage balance
 
-set limit_ps 94
-
 proc fail {message} {
   puts "check_stage_balance FAIL: $message"
   exit 1
@@ -10,7 +8,7 @@ proc fail {message} {
 if {[catch {
 
   # Find the inputs
-  foreach name {ODB SPEF SDC FLOW_HOME} {
+  foreach name {ODB SPEF SDC FLOW_HOME LIMIT_PS CHECKS_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
       fail "$name is not set"
     }
@@ -20,6 +18,16 @@ if {[catch {
       fail "$name not found: $::env($name)"
     }
   }
+
+  # Take the release's limit
+  # Each release gives its own limit, so a missing or malformed one fails instead of falling back.
+  set limit_text $::env(LIMIT_PS)
+  if {![regexp {^[0-9]*\.?[0-9]+$} $limit_text] || [scan $limit_text %f limit_ps] != 1
+      || $limit_ps <= 0} {
+    fail "LIMIT_PS is not a positive number of ps: '$limit_text'"
+  }
+  set limit_ps [format %g $limit_ps]
+  puts "Stage slack spread limit $limit_ps ps"
 
   # Read the slow corner
   puts "Reading SS Liberty"
@@ -56,8 +64,8 @@ if {[catch {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
   read_spef $::env(SPEF)
   sta::set_path_divider /
-  file mkdir build/checks
-  set annotation_file build/checks/stage_balance_annotation.txt
+  file mkdir $::env(CHECKS_DIR)
+  set annotation_file $::env(CHECKS_DIR)/stage_balance_annotation.txt
   report_parasitic_annotation -report_unannotated > $annotation_file
   set handle [open $annotation_file]
   set annotation [read $handle]
@@ -203,7 +211,7 @@ if {[catch {
   lassign [lindex $judged 0] low low_stage
   lassign [lindex $judged end] high high_stage
   set spread [expr {$high - $low}]
-  set summary [format "stage slack spread %.1f ps (L%d %.1f ps to L%d %.1f ps), limit %d ps" \
+  set summary [format "stage slack spread %.1f ps (L%d %.1f ps to L%d %.1f ps), limit %s ps" \
     $spread $low_stage $low $high_stage $high $limit_ps]
   if {$spread > $limit_ps} {
     fail $summary

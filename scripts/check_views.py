@@ -248,7 +248,7 @@ def read_lef(path):
             if words[0] in ("FOREIGN", "SYMMETRY") and words[-1] == ";":
                 continue
             if words[0] == "PIN" and len(words) == 2:
-                pin = {"name": words[1], "shapes": []}
+                pin = {"name": words[1], "shapes": [], "ports": []}
                 if pin["name"] in macro["pins"]:
                     raise CheckError(f"{where}: pin {pin['name']} given twice")
                 macro["pins"][pin["name"]] = pin
@@ -268,6 +268,7 @@ def read_lef(path):
             if words == ["PORT"]:
                 state = "port"
                 layer = None
+                pin["ports"].append([])
                 continue
             if words[0] == "END" and len(words) == 2 and words[1] == pin["name"]:
                 state = "macro"
@@ -280,6 +281,7 @@ def read_lef(path):
                 rect = (layer,) + tuple(float(word) for word in words[1:5])
                 if state == "port":
                     pin["shapes"].append(rect)
+                    pin["ports"][-1].append(rect)
                 else:
                     macro["obstructions"].setdefault(layer, []).append(rect[1:])
                 continue
@@ -559,6 +561,41 @@ def check_sdc(path, source_path):
     return {key: min(values) for key, values in arrivals.items()}
 
 
+def compare_footprint(lef, reference_path):
+    reference = read_lef(reference_path)
+    for key in ("size", "origin", "class"):
+        if lef[key] != reference[key]:
+            problem(f"footprint: {key.upper()} {lef[key]} differs from {reference[key]} in {reference_path}")
+    ours = set(lef["pins"])
+    theirs = set(reference["pins"])
+    if ours != theirs:
+        problem(f"footprint: pins only in lce.lef {sorted(ours - theirs)[:8]},"
+                f" only in {reference_path} {sorted(theirs - ours)[:8]}")
+
+    # Compare each pin, its PORT groups and shapes in any order
+    def outline(pin):
+        return {"DIRECTION": pin.get("direction"), "USE": pin.get("use"),
+                "PORT": sorted(sorted(port) for port in pin["ports"])}
+
+    def written(key, value):
+        if key != "PORT":
+            return value
+        return " | ".join(", ".join(" ".join(str(item) for item in shape) for shape in port) for port in value)
+
+    compared = 0
+    differing = 0
+    for name in sorted(ours & theirs):
+        found = outline(lef["pins"][name])
+        expected = outline(reference["pins"][name])
+        keys = [key for key in found if found[key] != expected[key]]
+        for key in keys:
+            problem(f"footprint: pin {name} {key} {written(key, found[key])} differs from"
+                    f" {written(key, expected[key])} in {reference_path}")
+        compared += 1
+        differing += 1 if keys else 0
+    return compared, differing
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against the final database")
     parser.add_argument("--handoff", required=True)
@@ -566,9 +603,12 @@ def main():
     parser.add_argument("--flat-ss", required=True)
     parser.add_argument("--flat-ff", required=True)
     parser.add_argument("--spec", default="doc/specification.rst")
-    parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--func-sdc", default="constraints/lce.func.sdc")
+    parser.add_argument("--shift-sdc", default="constraints/lce.shift.sdc")
+    parser.add_argument("--same-footprint", metavar="LEF")
     args = parser.parse_args()
     handoff = args.handoff
+    sources = {"func": args.func_sdc, "shift": args.shift_sdc}
 
     # Find every view
     for name in VIEW_FILES:
@@ -576,6 +616,12 @@ def main():
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             raise CheckError(f"{path} is missing or empty")
     report(f"{len(VIEW_FILES)} files present in {handoff}")
+
+    # Find the source constraints and the reference abstract
+    for path in list(sources.values()) + ([args.same_footprint] if args.same_footprint is not None else []):
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            raise CheckError(f"{path} is missing or empty")
+    report(f"source constraints {sources['func']} and {sources['shift']}")
 
     # Compare the GDS with the one that sign-off checked
     digests = []
@@ -708,6 +754,12 @@ def main():
     report(f"LEF obstructions: M1 to M7 over the whole block, M8 {len(obstructions.get('M8', []))} rectangles"
            f" and M9 {len(obstructions.get('M9', []))} beside the pins, covering the grid")
 
+    # Compare the footprint with the reference abstract
+    if args.same_footprint is not None:
+        compared, differing = compare_footprint(lef, args.same_footprint)
+        report(f"footprint: SIZE {lef['size'][0]:.3f} x {lef['size'][1]:.3f}, ORIGIN, CLASS and {compared} pins"
+               f" compared with {args.same_footprint}, {differing} of them differ")
+
     # Check the pin sides against the specification
     rules, unnamed = read_pin_table(args.spec)
     checked = 0
@@ -804,7 +856,7 @@ def main():
     # A resolved delay must rest on one clock arrival per clock and side, inside the
     # clock's insertion delay range widened for OCV and the clock port's driving cell.
     for mode in ("func", "shift"):
-        source = os.path.join(args.constraints, f"lce.{mode}.sdc")
+        source = sources[mode]
         for tag, suffix in (("ss", ""), ("ff", "_ff")):
             arrivals = check_sdc(os.path.join(handoff, f"lce_{mode}{suffix}.sdc"), source)
             text = ", ".join(f"{clock} {side} {value:.1f} ps" for (clock, side), value in sorted(arrivals.items()))
@@ -849,8 +901,9 @@ def main():
     if problems:
         print(f"check_views FAIL: {len(problems)} mismatches, the first: {problems[0]}")
         return 1
+    footprint = f", and lce.lef has the footprint and pins of {args.same_footprint}" if args.same_footprint else ""
     print("check_views PASS: views agree with each other, with the specification's pin table and with flat"
-          f" timing within {TOLERANCE_PS:.0f} ps at SS and FF")
+          f" timing within {TOLERANCE_PS:.0f} ps at SS and FF{footprint}")
     return 0
 
 

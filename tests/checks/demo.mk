@@ -3,6 +3,8 @@
 DEMO_DIR = $(CHECKS_DIR)/demo
 CASE_ODB = $(DEMO_DIR)/checks_lane.odb
 CASE_SPEF = $(DEMO_DIR)/checks_lane.spef
+BALANCE_ODB = $(DEMO_DIR)/checks_balance.odb
+BALANCE_SPEF = $(DEMO_DIR)/checks_balance.spef
 
 # Run a check that must fail, and match the reason that it gives
 define expect_failure
@@ -24,9 +26,11 @@ define expect_pass
 	  { echo "$(1) did not pass, see $(DEMO_DIR)/$(1).log"; exit 1; }
 endef
 
-.PHONY: checks-demo demo-latency demo-stage-balance demo-fanout demo-slvt demo-fourstate demo-scan
+.PHONY: checks-demo demo-latency demo-stage-balance demo-stage-balance-grade demo-fanout demo-slvt
+.PHONY: demo-fourstate demo-scan
 
-checks-demo: demo-latency demo-stage-balance demo-fanout demo-slvt demo-fourstate demo-scan
+checks-demo: demo-latency demo-stage-balance demo-stage-balance-grade demo-fanout demo-slvt demo-fourstate \
+  demo-scan
 
 # Placed lane case with its parasitics
 $(CASE_ODB) $(CASE_SPEF) &: tests/cases/checks_lane.v tests/checks/build_case.tcl
@@ -34,6 +38,13 @@ $(CASE_ODB) $(CASE_SPEF) &: tests/cases/checks_lane.v tests/checks/build_case.tc
 	@env FLOW_HOME=$(FLOW_HOME) CASE_NETLIST=tests/cases/checks_lane.v CASE_TOP=lane_case CASE_ODB=$(CASE_ODB) \
 	  CASE_SPEF=$(CASE_SPEF) $(CHECK_OPENROAD) tests/checks/build_case.tcl > $(DEMO_DIR)/build_case.log 2>&1 || \
 	  { tail -20 $(DEMO_DIR)/build_case.log; exit 1; }
+
+# Placed balance case with its parasitics
+$(BALANCE_ODB) $(BALANCE_SPEF) &: tests/cases/checks_balance.v tests/checks/build_case.tcl
+	@mkdir -p $(DEMO_DIR)
+	@env FLOW_HOME=$(FLOW_HOME) CASE_NETLIST=tests/cases/checks_balance.v CASE_TOP=balance_case \
+	  CASE_ODB=$(BALANCE_ODB) CASE_SPEF=$(BALANCE_SPEF) $(CHECK_OPENROAD) tests/checks/build_case.tcl \
+	  > $(DEMO_DIR)/build_balance_case.log 2>&1 || { tail -20 $(DEMO_DIR)/build_balance_case.log; exit 1; }
 
 # A pair that leaves one cycle late with st_out_tready high
 demo-latency:
@@ -45,7 +56,22 @@ demo-latency:
 demo-stage-balance: $(CASE_ODB) $(CASE_SPEF)
 	$(call expect_failure,check_stage_balance,check_stage_balance FAIL: stage slack spread,600,\
 	  env FLOW_HOME=$(FLOW_HOME) ODB=$(CASE_ODB) SPEF=$(CASE_SPEF) SDC=tests/cases/checks_lane.sdc \
-	  $(CHECK_OPENROAD) scripts/check_stage_balance.tcl)
+	  LIMIT_PS=$(STAGE_BALANCE_LIMIT_PS) CHECKS_DIR=$(DEMO_DIR)/stage_balance $(CHECK_OPENROAD) scripts/check_stage_balance.tcl)
+
+# Stage 2 about 92 ps behind stage 1, which fails the grade's 89 ps and passes release 1.x's 94 ps
+# The check runs through make, as the grade runs it, with the limit appended to the command.
+BALANCE_CHECK = $(MAKE) --no-print-directory check-stage-balance CHECK_ODB=$(BALANCE_ODB) \
+  CHECK_SPEF=$(BALANCE_SPEF) CHECK_SDC=tests/cases/checks_balance.sdc CHECKS_DIR=$(DEMO_DIR)/stage_balance_grade \
+  STAGE_BALANCE_LIMIT_PS=
+
+demo-stage-balance-grade: $(BALANCE_ODB) $(BALANCE_SPEF)
+	$(call expect_failure,check_stage_balance_89,check_stage_balance FAIL: stage slack spread .* limit 89 ps,600,\
+	  $(BALANCE_CHECK)89)
+	$(call expect_pass,check_stage_balance_94,600,$(BALANCE_CHECK)94)
+	$(call expect_failure,check_stage_balance_no_limit,check_stage_balance FAIL: LIMIT_PS is not set,600,\
+	  $(BALANCE_CHECK))
+	$(call expect_failure,check_stage_balance_bad_limit,check_stage_balance FAIL: LIMIT_PS is not a positive,600,\
+	  $(BALANCE_CHECK)89ps)
 
 # A stage 3 register driving thirty loads
 demo-fanout: $(CASE_ODB)
