@@ -15,7 +15,10 @@ GRADE_PLACE = $(GRADE_BUILD_DIR)/place/3_place.odb
 GRADE_BALANCE_LIMIT_PS = 89
 
 # A sub-make builds the grade's stages in its own folder; the patched sources are the parent's
-GRADE_ARGS = BUILD_DIR=$(GRADE_BUILD_DIR) FLOW_DIR=$(GRADE_BUILD_DIR)/src/flow \
+# The stages record their thread count, and a result repeats exactly only at the same count, so
+# the grade's count is pinned apart from NUM_THREADS.
+GRADE_THREADS ?= 8
+GRADE_ARGS = BUILD_DIR=$(GRADE_BUILD_DIR) NUM_THREADS=$(GRADE_THREADS) FLOW_DIR=$(GRADE_BUILD_DIR)/src/flow \
   FLOW_SCRIPTS=$(GRADE_BUILD_DIR)/src/scripts GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) RUN_NAME=$(RUN_NAME)-1125 \
   RTL_FILES="$(ECO_RTL_FILES)" SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) \
   -o $(ECO_SOURCES) -o $(BUILD_DIR)/stamps/eco_src
@@ -28,7 +31,7 @@ $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(ECO_SOURCES)
 # Early sign-off on the grade's placed database, its floorplan check and the lock, as CI runs them
 .PHONY: grade-early grade-floorplan-check grade-lock
 grade-early:
-	signoff run $(GRADE_SIGNOFF) --early $(GRADE_PLACE) -j $(NUM_THREADS) --out build/signoff/ci-early-1125
+	signoff run $(GRADE_SIGNOFF) --early $(GRADE_PLACE) -j $(GRADE_THREADS) --out build/signoff/ci-early-1125
 
 grade-floorplan-check:
 	BUILD_DIR=$(GRADE_BUILD_DIR) $(OPENROAD) scripts/check_floorplan.tcl

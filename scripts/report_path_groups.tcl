@@ -4,7 +4,7 @@
 proc path_groups {} {
   set srams [get_cells -filter "ref_name =~ fakeram*"]
   set lanes [get_cells {g_lane*_reg}]
-  set broadcast [get_cells {u_param_fetch*_reg param_*_reg}]
+  set broadcast [get_cells {u_param_fetch.class_memory*u_macro}]
   return [list \
     "st_in ports"        [list -from [get_ports st_in_*]] \
     "pix_in ports"       [list -from [get_ports pix_in_*]] \
