@@ -39,7 +39,8 @@ grade-floorplan-check:
 grade-lock:
 	signoff run $(GRADE_SIGNOFF) --only lock --out build/signoff/ci-lock-1125
 
-# Worst setup path of each group of the closure plan on one stage's database, at the slow corner
+# Worst setup path of each group of the closure plan on one stage's database at the slow corner,
+# then the flavour shares and the power at the typical corner
 # GRADE_PATH_STAGE is place, cts, grt (global routing estimates) or final (sign-off's parasitics).
 GRADE_PATH_STAGE ?= place
 GRADE_PATH_DB_place = place/3_place.odb
@@ -56,6 +57,10 @@ grade-paths:
 	BUILD_DIR=$(GRADE_BUILD_DIR) FLOW_DIR=$(GRADE_BUILD_DIR)/src/flow SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) \
 	  GROUP_DB=$(GRADE_BUILD_DIR)/$(GRADE_PATH_DB_$(GRADE_PATH_STAGE)) $(GRADE_PATH_ENV_$(GRADE_PATH_STAGE)) \
 	  GROUP_OUT=$(GRADE_BUILD_DIR)/reports/paths_$(GRADE_PATH_STAGE).txt $(OPENROAD) scripts/report_path_groups.tcl
+	BUILD_DIR=$(GRADE_BUILD_DIR) FLOW_DIR=$(GRADE_BUILD_DIR)/src/flow SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) \
+	  GROUP_DB=$(GRADE_BUILD_DIR)/$(GRADE_PATH_DB_$(GRADE_PATH_STAGE)) $(GRADE_PATH_ENV_$(GRADE_PATH_STAGE)) \
+	  $(if $(filter final,$(GRADE_PATH_STAGE)),POWER_SPEF=build/signoff/lce-1125/parasitics/TT.spef) \
+	  GROUP_OUT=$(GRADE_BUILD_DIR)/reports/paths_$(GRADE_PATH_STAGE).txt $(OPENROAD) scripts/report_power_share.tcl
 	@cat $(GRADE_BUILD_DIR)/reports/paths_$(GRADE_PATH_STAGE).txt
 
 # Run the project's own checks and write the hand-off views on the grade's final database

@@ -228,3 +228,69 @@ the first cycle after the reset. +test=zero_full takes FRAMES past 128 and then 
 frame of zero pixels to COUNT 2^24. It simulates 8.7 million cycles (8.2 ms, about 95 s with
 Verilator), so it is left out of the run list in ``eco/design.json`` and runs in ``make signoff``
 (``make eco-bench-full``).
+
+
+Release 2.0
+===========
+
+Release 2.0 is release 1.1's function closed at 1.125 GHz (888 ps) and implemented afresh from
+synthesis, with the outline, macros and pins of release 1.1. The grade was reviewed in the same
+way, by working cases through it from the requirements, the plan and the documents of releases 1.0
+and 1.1. Rows D1 to D4 are the cases that failed. Recomputed at the new clock, the stage budget,
+the SRAM power and static drop, the port-register skew limit, the frame-done crossing and the
+minimum reset length held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The first budgets of the grade scaled the port delays with the period, to 402 ps for inputs
+       and 354 ps for outputs. The neighbour's clock-to-output and the wire across the chip take
+       as long at 888 ps as at 941 ps, so this moved 23 ps of every input and 21 ps of every
+       output into the block. The margin expected at ``st_in_tvalid`` came only from that move.
+       With the input at 425 ps, release 1.0's +40.3 ps on that path becomes about -12.7 ps, and
+       the ``st_out_tready`` load enable has about 376 ps where 400 ps were planned.
+     - high
+     - The port delays stay at 425 ps and 375 ps. The whole 53 ps is found inside the block:
+       SLVT cells where a path needs them, placement, and a faster buffer tree for
+       ``st_out_tready`` at the east edge.
+     - signoff timing (setup/func/SS) of lce-1125 on the ``st_in_*`` and ``st_out_tready``
+       paths, with the worst paths in ``runs/13-release-2.0.rst``
+   * - D2
+     - The 4.5% of readout cycles that 1.125 GHz leaves was given to ``st_out`` stalls alone.
+       Input streams with gaps in 0.5% of the cycles on top of that deliver
+       2.25 x 0.95 = 2.1375 Gpixel/s, which is less than the 2.147 Gpixel/s that the 64 frames/s
+       mode needs.
+     - low
+     - The 4.5% is one total shared by ``st_out`` stalls, input gaps and admission pauses, and
+       the integration notes hold the neighbouring blocks to it.
+     - the grade's section of the integration notes (``doc/integration.rst``), the throughput
+       goal of 2.2 Gpixel/s (``signoff/lce_1125.limits.toml``)
+   * - D3
+     - The stage-balance script had 94 ps built in as its limit. At 888 ps a spread of 91 ps,
+       more than 10% of the period, would still have passed.
+     - low
+     - The limit is set for each release (``STAGE_BALANCE_LIMIT_PS``): 94 ps for releases 1.0 and
+       1.1, 89 ps for release 2.0.
+     - ``make check-stage-balance`` on the grade's final database at 89 ps, and
+       ``make demo-stage-balance-grade``, which fails the check at 89 ps and passes it at 94 ps on a case with a 91.7 ps spread
+   * - D4
+     - The synthesis target (941 ps in ``flow/lce/setup.tcl``), the ``rst_n`` and crossing
+       bounds (941 ps in the functional SDC), the full-range bench's ``+period_ns=0.941`` and the
+       throughput that the bench prints are all set for 1.0625 GHz. Changing them in place reruns
+       every stamped stage of releases 1.0 and 1.1. Leaving them synthesizes the grade for 941 ps
+       and fails sign-off's check that no maximum delay exceeds 888 ps.
+     - low
+     - The grade has its own settings (``grade/settings.tcl``, appended to a copy of release
+       1.x's setup), its own functional SDC (``constraints/lce_1125.func.sdc``) with every bound
+       at 888 ps, and its own design file, so no stage input of release 1.x changes. The locked
+       bench still prints its figure at 1.0625 GHz, and the grade's goal computes the figure at
+       1.125 GHz from the bench's pixel and cycle counts.
+     - content stamps of releases 1.0 and 1.1 unchanged at the release commit (``make -n``,
+       recorded in ``runs/13-release-2.0.rst``), signoff ``sdc`` of lce-1125

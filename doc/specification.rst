@@ -109,6 +109,16 @@ Release 1.1 is made as a functional ECO on the routed database of release 1.0. T
 document holds for both releases, except where a part is marked as new in release 1.1 or a figure
 is given for each release.
 
+Release 2.0
+-----------
+
+Release 2.0 is a faster grade of release 1.1, for a 64 frames/s mode of the same panel. Its RTL
+and bench are those of release 1.1, with no change. It is implemented afresh from synthesis, and
+it keeps the outline, macro placement and pin placement of release 1.1, so its LEF matches release
+1.1's in footprint and pins and the chip can take either grade. Everything in this document holds
+for release 2.0 as it does for release 1.1, except the clock period and the budgets and margins
+that follow from it, which are given in "The 1.125 GHz grade".
+
 
 Arithmetic
 ==========
@@ -920,6 +930,121 @@ Budgets and measurements
    * - Stall budget
      - At most 5.3% of readout cycles for stalls and admission pauses
      - Integration notes
+
+
+The 1.125 GHz grade
+===================
+
+Release 2.0 is signed off at 1.125 GHz, with the period truncated to the picosecond as it is at
+1.0625 GHz for release 1.x. The corners, the 5% OCV and the SRAM derate are those of release 1.x.
+The table at the end of this section compares each figure that changes, and each that you might
+expect to change but that stays.
+
+The uncertainties and the port budgets stay as they are in picoseconds. The delay outside the
+block is the neighbour's clock-to-output and the wire across the chip, and neither shrinks with the
+period. Jitter and the skew margin do not shrink either. The 53 ps that the period loses therefore
+comes out of the block's own paths, and every stream port path inside the block loses the same
+amount. The ``st_out_tready`` load enable has the least room, because its time now falls short of
+what was planned at 941 ps for its wire, buffer tree and load select. Its buffer tree must be
+faster than in release 1.x and is placed at the east edge. Two divider steps still fit in the
+logic of a lane stage, so the lane keeps its stages and the latency does not change.
+
+The sign-off limits allow no maximum delay longer than one core period, so the bound on every
+crossing between ``clk`` and ``hclk`` and on ``rst_n`` moves with the period. The synchronizer
+delays under "Resets" count clock edges and do not change. The minimum reset length stays the same
+in ``hclk`` cycles and covers more ``clk`` cycles at the shorter period.
+
+The stage-balance limit is 10% of the period, to the nearest picosecond, in both grades. The
+stage-balance script takes the limit of the release that it checks.
+
+Release 2.0 keeps a hold margin at FF in both modes, as release 1.1 does. Flat timing at the chip
+reads hold inside a hard macro a few picoseconds worse than timing of the block alone, and the
+margin covers that. The ECO stage of the flow repairs hold to 12 ps on its own extraction, so that
+the margin stands at sign-off.
+
+The SRAM power for the drop analysis is the full-rate figure, which scales with the clock, by
+1.125 / 1.0625. The static IR-drop limit does not change.
+
+Two lanes at one pair a cycle give 2.25 Gpixel/s. The 64 frames/s mode reads 2^24 pixels in half
+of 1/64 s, which is about 8,789,000 cycles. The 2^23 pairs take 8,388,608 of them, and the stall
+budget in the table is the share left, rounded down. It is one total, shared by stalls on
+``st_out``, gaps on the input streams and admission pauses, and the integration notes hold the
+neighbouring blocks to it.
+A block that loses the whole budget still delivers 2.25 x 0.955, just over 2.148 Gpixel/s, which
+covers the mode's need.
+
+The bench is the locked bench of release 1.1, and the throughput that it prints is computed at
+1.0625 GHz. Its pixel and cycle counts do not depend on the clock, so the grade's goal takes them
+from the workload run and computes its own figure. The figure printed in the bench log is
+therefore not the grade's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.x
+     - Release 2.0
+   * - Core clock period
+     - 941 ps
+     - 888 ps
+   * - Setup and hold uncertainty
+     - 28 ps and 8 ps
+     - Unchanged
+   * - Port delays of the streams, their ``tready`` and the scan ports in func
+     - 425 ps input, 375 ps output
+     - Unchanged
+   * - Fabric clock, AHB-Lite delays, scan shift clock
+     - 4.0 ns, 1.8 ns, 10 ns
+     - Unchanged
+   * - Stream input to its capture flop, setup included (period - 425 - 28)
+     - 488 ps
+     - 435 ps
+   * - Flop clock to a stream output pin (period - 375 - 28)
+     - 538 ps
+     - 485 ps
+   * - ``st_out_tready`` to the load enables, after 40 ps setup and OCV
+     - About 425 ps, 400 ps planned for wire, buffers and select
+     - 376 ps
+   * - Logic of a lane stage (period - 28 - 40, / 1.05, - 110)
+     - 721 ps
+     - 671 ps
+   * - Pixel-buffer read, wire to the register beside the macro
+     - 633 ps
+     - 580 ps
+   * - Maximum delay of each ``clk``-``hclk`` crossing and of ``rst_n``
+     - 941 ps
+     - 888 ps
+   * - Minimum length of each reset
+     - 8 ``hclk`` cycles, 34 ``clk`` cycles
+     - 8 ``hclk`` cycles, 36 ``clk`` cycles
+   * - Stage balance, worst setup slacks of the lane stages
+     - 94 ps
+     - 89 ps
+   * - Hold at FF, func and shift
+     - 0 ps (release 1.1: 10 ps)
+     - 10 ps
+   * - SRAM power at full rate, each 256x64 and each 256x32
+     - 4.0 mW and 2.5 mW (30 mW for the nine)
+     - 4.24 mW and 2.65 mW (31.8 mW for the nine)
+   * - Static IR drop
+     - 3% per rail
+     - Unchanged
+   * - Readout need
+     - 2.013 Gpixel/s (60 frames/s)
+     - 2.147 Gpixel/s (64 frames/s)
+   * - Stall budget, share of readout cycles
+     - 5.3%
+     - 4.5%
+   * - Throughput goal of the workload run
+     - 2.1 Gpixel/s, pixels x 1.0625 / cycles
+     - 2.2 Gpixel/s, ``bench_pixels x 1.125 / bench_cycles``
+   * - Workload length, P pairs with S cycles of start-up
+     - P at least 84 x S
+     - P at least 44 x S
+   * - Latency, lane register fanout, SLVT share, outline, die area, pins
+     - As in the sections above
+     - Unchanged
 
 
 .. |rst_n_to_core| replace:: 4 to 5

@@ -44,7 +44,7 @@ checks and views ran on rc2's database at commit b2b8439.
 | Outline | 2.5:1, 54% starting utilization | 265.626 x 106.110 um core (2.503:1), 54.0% | unchanged (the ECO keeps the outline and pins) | yes |
 | Die area | 28,900 to 29,100 um2 | 267.786 x 108.270 um, 28,993 um2 | 28,993 um2 | yes |
 | Cells | about 78,000 synthesized (corrected from 50,000), at most 100,000 placed | 78,470 synthesized, 87,688 placed | 78,005 synthesized, 88,388 placed | yes |
-| ECO | cells added only, none moved or removed | | 700 cells added, 0 moved, 0 removed, 0 resized, 2,775 nets rerouted (`frozen` passed) | yes |
+| ECO | cells added only, none moved or removed | | 700 cells added, 0 moved, 0 removed, 0 resized, 2,775 nets rerouted by sign-off's count (`nets_rerouted`, `frozen` passed) | yes |
 | DRC, LVS, routing | no error beyond a stock block's | clean | clean | yes |
 | Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100% lines and branches, 100% and 95% of mutants (`ci-function-eco`) | yes |
 | Power | | 100.7 mW at TT on the workload, 56.9 mW of it SRAM (estimate) | 100.75 mW at TT on the workload, 56.9 mW of it SRAM (estimate) | |
@@ -126,8 +126,16 @@ Nothing is listed in `signoff/pending`. These points stay open:
   among rerouted nets alone (`eco_check_own.txt`), since it finds 680 of that kind on release
   1.0's whole routing, which the router and sign-off passed; the last attempt in rc1 and rc2 had
   none of either kind. Sign-off's DRC samples windows.
-- The ECO rerouted 3,166 nets for 894 nets whose pins changed, because held wires within 0.2 um
-  of an added cell are rerouted too (`runs/11-eco-zero-pixels.rst`).
+- Release 1.1 has two counts of rerouted nets. Sign-off's `frozen` check gives 2,775
+  (`nets_rerouted`), the nets whose wires in release 1.1's final layout differ from those in
+  release 1.0's routed and repaired database (`build/lce/eco/5_eco.odb`, the `[frozen]` start),
+  the nets of the 700 added cells included. The functional ECO's log gives 3,166 (`The ECO added
+  691 cells and reroutes 3166 nets`), the nets whose wires `eco_function.tcl` removed before its
+  first routing attempt: 894 whose pins changed, 691 of them driven by added cells, and 2,272 held
+  nets whose M1 to M3 wires cross or pass within 0.2 um of an added cell
+  (`runs/12-release-1.1.rst`). The counts differ because the router laid some of those nets along
+  their old path again, which sign-off does not count, while sign-off does count the held nets
+  that later routing attempts released and the nets of the timing ECO that followed.
 - The running count's bit 24 (`u_output_stage.zero_count[24]_reg`) changes no output. A frame
   holds at most 2^24 pixels, so the count reaches 2^24 only with a full frame's last pair, whose
   sum the hold register takes from the adder, and the next frame's first pair starts from 0
