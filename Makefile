@@ -85,7 +85,7 @@ FLOW_SOURCES = $(wildcard flow/lce/*.tcl flow/lce/*.py flow/lib/*.tcl)
 FLOW_COPIES = $(patsubst flow/%,$(FLOW_DIR)/%,$(FLOW_SOURCES)) $(FLOW_SCRIPTS)/report_stages.tcl \
   $(FLOW_SCRIPTS)/report_fanout.tcl
 $(eval $(call stamped,flow_copy,$(FLOW_DIR)/lce/setup.tcl,$(FLOW_SOURCES) scripts/report_stages.tcl \
-  scripts/report_fanout.tcl $(GRADE_SETTINGS),GRADE_SETTINGS,))
+  scripts/report_fanout.tcl $(GRADE_SETTINGS) $(GRADE_ECO),GRADE_SETTINGS GRADE_ECO,))
 $(filter-out $(FLOW_DIR)/lce/setup.tcl,$(FLOW_COPIES)): $(FLOW_DIR)/lce/setup.tcl ;
 $(FLOW_DIR)/lce/setup.tcl:
 	@test -n "$(GRADE_SETTINGS)" || { echo "FLOW_DIR=$(FLOW_DIR) needs GRADE_SETTINGS"; exit 1; }
@@ -94,6 +94,13 @@ $(FLOW_DIR)/lce/setup.tcl:
 	@cp -r flow/lce flow/lib $(FLOW_DIR)/
 	@cp scripts/report_stages.tcl scripts/report_fanout.tcl $(FLOW_SCRIPTS)/
 	@{ echo; echo "# Settings of the grade, copied from $(GRADE_SETTINGS)"; cat $(GRADE_SETTINGS); } >> $@
+	@if [ -n "$(GRADE_ECO)" ]; then \
+	  test "$$(grep -c '^repair_timing -setup ' $(FLOW_DIR)/lce/eco.tcl)" -eq 1 || \
+	    { echo "$(FLOW_DIR)/lce/eco.tcl has no single setup repair line to take $(GRADE_ECO) before"; exit 1; }; \
+	  awk -v file=$(GRADE_ECO) '/^repair_timing -setup /{print "# Repairs of the grade, copied from " file; \
+	    while ((getline line < file) > 0) print line; print ""} {print}' $(FLOW_DIR)/lce/eco.tcl > $(FLOW_DIR)/lce/eco.tcl.new && \
+	  mv $(FLOW_DIR)/lce/eco.tcl.new $(FLOW_DIR)/lce/eco.tcl; \
+	fi
 	$(call stamp_done,flow_copy)
 endif
 

@@ -18,7 +18,12 @@ GRADE_BALANCE_LIMIT_PS = 89
 # The stages record their thread count, and a result repeats exactly only at the same count, so
 # the grade's count is pinned apart from NUM_THREADS.
 GRADE_THREADS ?= 8
+
+# The grade's ECO stage takes in grade/eco.tcl, which repairs the clock pins, the scan-enable
+# tree and the port hold that sign-off found short on run rel2
+GRADE_ECO_SCRIPT = grade/eco.tcl
 GRADE_ARGS = BUILD_DIR=$(GRADE_BUILD_DIR) NUM_THREADS=$(GRADE_THREADS) FLOW_DIR=$(GRADE_BUILD_DIR)/src/flow \
+  GRADE_ECO=$(GRADE_ECO_SCRIPT) \
   FLOW_SCRIPTS=$(GRADE_BUILD_DIR)/src/scripts GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) RUN_NAME=$(RUN_NAME)-1125 \
   RTL_FILES="$(ECO_RTL_FILES)" SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) \
   -o $(ECO_SOURCES) -o $(BUILD_DIR)/stamps/eco_src
