@@ -261,7 +261,8 @@ minimum reset length held.
        SLVT cells where a path needs them, placement, and a faster buffer tree for
        ``st_out_tready`` at the east edge.
      - signoff timing (setup/func/SS) of lce-1125 on the ``st_in_*`` and ``st_out_tready``
-       paths, with the worst paths in ``runs/13-release-2.0.rst``
+       paths (+79.8 ps at ``st_in_tvalid`` in run rel2), with the worst paths by group in
+       ``runs/13-release-2.0.rst``
    * - D2
      - The 4.5% of readout cycles that 1.125 GHz leaves was given to ``st_out`` stalls alone.
        Input streams with gaps in 0.5% of the cycles on top of that deliver
@@ -278,7 +279,8 @@ minimum reset length held.
      - low
      - The limit is set for each release (``STAGE_BALANCE_LIMIT_PS``): 94 ps for releases 1.0 and
        1.1, 89 ps for release 2.0.
-     - ``make check-stage-balance`` on the grade's final database at 89 ps, and
+     - ``make check-stage-balance`` on the grade's final database at 89 ps (21.5 ps in run rel2),
+       and
        ``make demo-stage-balance-grade``, which fails the check at 89 ps and passes it at 94 ps on a case with a 91.7 ps spread
    * - D4
      - The synthesis target (941 ps in ``flow/lce/setup.tcl``), the ``rst_n`` and crossing
@@ -292,5 +294,8 @@ minimum reset length held.
        at 888 ps, and its own design file, so no stage input of release 1.x changes. The locked
        bench still prints its figure at 1.0625 GHz, and the grade's goal computes the figure at
        1.125 GHz from the bench's pixel and cycle counts.
+       The synthesis target reaches no ABC command, because the project's ABC script holds no
+       ``{D}``, so the grade's netlist is release 1.1's at either period; this stays open
+       (``runs/13-release-2.0.rst``).
      - content stamps of releases 1.0 and 1.1 unchanged at the release commit (``make -n``,
        recorded in ``runs/13-release-2.0.rst``), signoff ``sdc`` of lce-1125

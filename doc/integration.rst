@@ -813,3 +813,112 @@ SRAM power, so they are estimates.
 
 No port arc of the Liberty views passes through an SRAM in run r5, so the setup, hold and
 clock-to-output figures of the ports do not rest on the SRAM views.
+
+
+Release 2.0, the 1.125 GHz grade
+================================
+
+Release 2.0 is release 1.1's function closed at 1.125 GHz, for the 64 frames/s mode of the panel.
+Its RTL, registers, ID and pins are release 1.1's, and it is a new implementation from synthesis in
+a build folder of its own (``build/lce_1125/``). Take its views from ``make grade-handoff``, which
+writes them into ``build/lce_1125/handoff/``. This section gives what changes for the chip. The
+figures of this section come from run rel2 at commit 8f54e14 (``runs/13-release-2.0.rst``), whose
+sign-off of the grade failed on hold, clock-pin slew and scan-enable slew. Release 2.0 is not
+signed off, so treat every figure here as provisional.
+
+Outline, pins and views
+-----------------------
+
+The outline, the macro placement and the pin placement are release 1.1's, so the grade drops into
+the same slot. The view check of the grade compares its LEF with release 1.1's and requires the
+same SIZE, ORIGIN and CLASS and the same pins, each with the same layer and shapes
+(``--same-footprint``). rel2 stopped before the grade's views, so that comparison has not yet run on
+the grade. On run rc2's views it found the 400 pins of release 1.1's LEF equal to release
+1.0's, and ``make check-views-demo`` shows it failing on a reference LEF with ``st_out_tready``
+moved 0.864 um along the east edge.
+The Liberty views, the netlist, the parasitics and the constraint
+files are the grade's own, and they do not mix with release 1.1's, since every cell and every
+clock tree was placed afresh.
+
+Clock
+-----
+
+``clk`` has a period of 888 ps. ``hclk`` (4.0 ns), ``scan_clk`` (10 ns) and every other clock
+figure of the Clocks section keep their values. The grade's Liberty views give the insertion delay
+arcs. Until they are built, the table gives sign-off's mean register arrival of each clock with
+5% OCV and the block SDC's driver on the clock pin, beside release 1.1's from the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Corner
+     - Clock
+     - Release 1.1, mean arrival (ps)
+     - Release 2.0, mean arrival (ps)
+   * - SS
+     - ``clk``
+     - 270.2
+     - 268.8
+   * - SS
+     - ``hclk``
+     - 114.3
+     - 108.0
+   * - TT
+     - ``clk``
+     - 199.5
+     - 198.9
+   * - FF
+     - ``clk``
+     - 159.0
+     - 158.9
+   * - FF
+     - ``hclk``
+     - 70.0
+     - 63.5
+
+Port budgets and resets
+-----------------------
+
+The port budgets are those of the Port budgets section, 425 ps at the inputs and 375 ps at the
+outputs of the streams, so the neighbouring blocks keep the time that they have with release 1.x.
+The block's own share of each port path shrinks by the 53 ps that the period loses. ``rst_n`` and
+every crossing between ``clk`` and ``hclk`` are bounded to 888 ps instead of 941 ps, and the
+setup arc of ``rst_n`` in the Liberty views follows. Each reset still needs at least 8 ``hclk``
+cycles, which are 36 ``clk`` cycles at 888 ps.
+
+Throughput and the stall budget
+-------------------------------
+
+Two lanes take one pair each per cycle, 2.25 Gpixel/s at 1.125 GHz. The 64 frames/s mode reads
+2^24 pixels in half of 1/64 s, 2.147 Gpixel/s, and leaves 4.5% of the readout cycles beyond the
+2^23 pairs. Those 4.5% are one total for the whole readout: cycles in which ``st_out_tready`` is
+low, cycles in which ``pix_in_tvalid`` or ``st_in_tvalid`` is low while a frame is being read,
+and admission pauses all count against it. Give the image chain, the memory fabric and the
+detector readout their shares of the 4.5% so that together they stay within it. With saturated
+inputs a stall of k cycles on ``st_out`` costs exactly k cycles of admission (*Lag correction
+engine specification*, Admission), so a stalled cycle counts once.
+Release 1.x at 1.0625 GHz has 5.3% for the 60 frames/s mode and cannot serve the 64 frames/s mode.
+
+Power and IR drop
+-----------------
+
+On the workload at TT with ``clk`` at 888 ps, sign-off gives 106.1 mW, of which 60.3 mW is the
+SRAM estimate at the grade's full-rate SRAM power (4.24 mW for each 256x64 and 2.65 mW for each
+256x32), against 100.75 mW for release 1.1 at 941 ps. The static drop inside the block is 0.99% on
+one rail (6.94 mV, at pixel-buffer bank 1) and 1.03% on the other (7.22 mV, at the clock buffer
+``clkbuf_sram_6``), against 3% per rail.
+
+The final stage's own analysis at SS with the timer's default activity, the figure that the
+Power and IR drop section tells you to plan your grid with, gives 2.85% on ``VDD`` and 2.25% on
+``VSS`` for the grade, against 2.31% on each rail for release 1.x. Planned on that figure, a
+chip that holds 3% per rail from the supply to the cell leaves only 0.15% (0.9 mV at 0.63 V) on
+``VDD`` for its own grid down to the M9 pins. Where your budget is set on the workload at TT,
+sign-off's figure leaves 1.97% on the worse rail.
+
+SLVT cells and leakage
+----------------------
+
+The grade uses SLVT cells on 1.5% of its placed cells (the final stage's count), against 0.28%
+for release 1.x and 28% allowed. Leakage at TT is 1.226 mW against release 1.1's 1.215 mW, 1%
+more.

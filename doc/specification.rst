@@ -935,7 +935,7 @@ Budgets and measurements
 The 1.125 GHz grade
 ===================
 
-Release 2.0 is signed off at 1.125 GHz, with the period truncated to the picosecond as it is at
+Release 2.0 is timed for sign-off at 1.125 GHz, with the period truncated to the picosecond as it is at
 1.0625 GHz for release 1.x. The corners, the 5% OCV and the SRAM derate are those of release 1.x.
 The table at the end of this section compares each figure that changes, and each that you might
 expect to change but that stays.
@@ -959,8 +959,9 @@ stage-balance script takes the limit of the release that it checks.
 
 Release 2.0 keeps a hold margin at FF in both modes, as release 1.1 does. Flat timing at the chip
 reads hold inside a hard macro a few picoseconds worse than timing of the block alone, and the
-margin covers that. The ECO stage of the flow repairs hold to 12 ps on its own extraction, so that
-the margin stands at sign-off.
+margin covers that. The ECO stage of the flow repairs hold to 12 ps on its own extraction, and
+the grade's ECO repairs paths from the input ports to 25 ps, because sign-off times them against
+a reference register that arrives before the register mean at FF.
 
 The SRAM power for the drop analysis is the full-rate figure, which scales with the clock, by
 1.125 / 1.0625. The static IR-drop limit does not change.

@@ -280,3 +280,43 @@ something.
      - 0
      - 11,256
      - 12-release-1.1
+   * - dev1125
+     - release 2.0 to detailed routing (the machine was replaced during its ECO stage)
+     - 87,105
+     - 0 (+33)
+     - 0
+     - +15
+     - 0
+     - 0
+     - 11,150
+     - 13-release-2.0
+   * - cigrade
+     - release 2.0 to placement in CI's grade lane, with the early sign-off run (12 CI steps passed at 8f54e14 and eee8b5a)
+     - 78,003
+     - 0 (+28)
+     - 0
+     - 0
+     - not run
+     - not run
+     - 10,290
+     - 13-release-2.0
+   * - rel2
+     - all three releases from an empty build folder; releases 1.0 and 1.1 signed off, release 2.0 SIGNOFF FAIL (slack, clocks, electrical, goals); figures of release 2.0 from sign-off
+     - 87,135
+     - 0 (+79.8)
+     - 0
+     - -12.8 (shift, FF)
+     - 0
+     - 0
+     - 11,152
+     - 13-release-2.0
+   * - dev1125b
+     - release 2.0's ECO stage with ``grade/eco.tcl`` on rel2's routed database; first routing attempt failed the stage's check (19 violations), second attempt not finished
+     - not measured
+     - not timed
+     - not timed
+     - +12.0 (ECO session, FF)
+     - 0
+     - 0 by the router, 19 by the stage's check
+     - not measured
+     - 13-release-2.0

@@ -1,0 +1,339 @@
+Release 2.0, the 1.125 GHz grade (dev1125, cigrade, rel2)
+==========================================================
+
+Release 2.0 is release 1.1's function implemented afresh at an 888 ps core period. This record
+covers the development run of the grade (dev1125), the CI trial of the grade's lane (cigrade) and
+the release run (rel2), which rebuilt and signed off all three releases in one ``make signoff``.
+
+Synthesis
+---------
+
+The grade synthesizes the locked RTL with ``eco/rtl.patch`` (``make eco-src``) with ABC's delay
+target at 888 ps. The netlist came out byte for byte release 1.1's resynthesized netlist, which
+ABC mapped for 941 ps:
+
+.. code-block:: text
+
+   3a2263c7921cefbe07b140890e760156  build/lce_1125/synth/1_synth.v   (dev1125, rel2)
+   3a2263c7921cefbe07b140890e760156  build/lce_eco/synth/1_synth.v    (rc1, rc2, rel2)
+   stage=synth cells=78014 area_um2=14314 flops=10468
+
+The period has no effect on the mapping. ``flow/lce/synth.tcl`` passes it to ``abc -D``, but
+its own ABC script (``+strash;dch;map -B 0.9;...``) holds no ``{D}``, and Yosys's ``abc`` uses the
+delay target only where a script holds that string (``yosys -p "help abc"``, option ``-D``). The
+grade's synthesis target is therefore set to 888 ps and read by no command. Giving the script a
+``{D}`` would change the synthesis input of releases 1.0 and 1.1, so it is left as it is and listed
+as an open point. Every gain of the grade comes from the physical stages: timing-driven placement
+and repair against 888 ps, SLVT where a path needs it, and copies and sizing where the placement
+puts the loads.
+
+Worst paths by group
+--------------------
+
+``make grade-paths GRADE_PATH_STAGE=STAGE`` reports the worst setup path of each group at SS in
+the functional mode with ``scan_en`` low, the groups of the closure plan. The column "1.1 at
+888 ps" is release 1.1's final database timed at 888 ps with its sign-off parasitics and the
+grade's constraints, which is where the grade starts from. The other columns are the grade's own
+stages in rel2 (place, clock tree, global routing with its estimated parasitics, and the final
+database with sign-off's parasitics). The place and clock-tree figures of dev1125 were the same
+to 0.1 ps. Slacks are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.1 at 888 ps
+     - place
+     - clock tree
+     - global route
+     - final (rel2)
+   * - st_in ports
+     - -14.6
+     - 43.8
+     - 54.0
+     - 38.6
+     - 65.1
+   * - pix_in ports
+     - 155.6
+     - 308.7
+     - 219.9
+     - 212.0
+     - 222.7
+   * - st_out_tready
+     - 19.4
+     - 54.0
+     - 36.9
+     - 46.7
+     - 71.2
+   * - outputs
+     - 259.8
+     - 270.6
+     - 291.5
+     - 291.7
+     - 286.7
+   * - parameter broadcast
+     - 470.9
+     - 555.9
+     - 470.9
+     - 476.7
+     - 487.5
+   * - lane stages
+     - 18.2
+     - 40.2
+     - 59.2
+     - 32.8
+     - 82.1
+   * - SRAM read
+     - 261.0
+     - 294.7
+     - 261.7
+     - 238.9
+     - 271.3
+   * - SRAM write
+     - 130.9
+     - 194.1
+     - 177.7
+     - 203.1
+     - 246.4
+   * - write-back
+     - 36.2
+     - 55.8
+     - 63.4
+     - 61.5
+     - 78.8
+   * - aligner
+     - -14.6
+     - 43.8
+     - 36.9
+     - 38.6
+     - 65.1
+   * - fabric
+     - 1440.8
+     - 1568.7
+     - 1553.7
+     - 1526.3
+     - 1548.2
+   * - all
+     - -14.6
+     - 40.2
+     - 36.9
+     - 32.8
+     - 65.1
+
+The final column reads sign-off's SS parasitics in the flow's own session, whose port delays
+take their reference register from that session; sign-off's own worst setup slack on the same
+database is +79.8 ps, on the same ``st_in_tvalid`` path.
+
+The worst path of release 1.1 at 888 ps enters on ``st_in_tvalid`` and ends in the aligner's row
+counters, 14.6 ps short, and the ``st_out_tready`` load enable and the lane stages keep less than
+20 ps. In the grade, timing-driven placement and repair against 888 ps at every stage hold the
+worst group between 32.8 ps (the lane stages after global routing) and 82.1 ps, and the worst
+group moves between the ``st_in_*`` ports, the ``st_out_tready`` load enable and the lane stages
+from stage to stage. The SRAM paths and the parameter broadcast keep more than 170 ps at every
+stage of the grade, so they needed no sizing beyond what repair did. Register copies were not
+needed either: the lane register fanout stays at 10 loads on the final database (``stage=final``
+line below).
+
+Tool lines
+----------
+
+Placement repair against 888 ps (``build/lce_1125/logs/3_place.log``, rel2). The flow repairs
+against a setup margin, so endpoints short of the margin count as violations in the tool's
+table, although the worst slack after repair is positive:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 8950 endpoints with setup violations.
+      Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -90.144 |    -2034.2 |   -77052.4 |   8950 | u_aligner.st_rows_done\[10\]_reg/D
+       final |       0 |     486 |        8 |      8 |     6 |    +0.0% |   28.404 |    -1800.0 |        0.0 |   2474 | g_lane\[1\].u_lane.trap_class\[1\].stage11_excess_base\[1\]_reg/SE
+   [INFO RSZ-0051] Resized 486 instances: 80 up, 0 up match, 0 down, 406 VT
+   [INFO RSZ-0049] Cloned 8 instances.
+   stage=place cells=78003 ... setup_ps=28 hold_ps=-0 stage_spread_ps=58 stage_worst_ps=40 lvt_pct=32.4 rvt_pct=67.1 slvt_pct=0.5
+
+Repair after the clock tree (``4_3_func.log``):
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 432 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -22.884 |    -2709.3 |     -115.6 |    432 | u_aligner.st_row\[2\]_reg/D
+       final |       0 |     482 |      416 |      0 |    15 |    +0.3% |   37.042 |    -2682.8 |        0.0 |      8 | u_aligner.run_ready_reg/D
+   [INFO RSZ-0051] Resized 482 instances: 66 up, 0 up match, 0 down, 416 VT
+   stage=cts cells=85833 ... setup_ps=37 hold_ps=15 stage_spread_ps=20 stage_worst_ps=59 lvt_pct=31.5 rvt_pct=67.6 slvt_pct=0.9
+
+Repair after global routing (``5_route.log``), against the flow's setup margin of 60 ps, then
+detailed routing:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 589 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   11.422 |    -2703.2 |        0.0 |    589 | g_lane\[0\].u_lane.trap_class\[2\].stage1_release_round_reg/D
+       final |       0 |     603 |     1036 |      4 |    31 |    +0.6% |   38.829 |    -2703.2 |        0.0 |     24 | u_aligner.st_rows_done\[11\]_reg/D
+   [INFO RSZ-0051] Resized 603 instances: 58 up, 0 up match, 0 down, 545 VT
+   [INFO RSZ-0046] Found 222 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 230 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+   stage=route cells=87105 ... setup_ps=33 hold_ps=15 stage_spread_ps=32 stage_worst_ps=33 overflow=0 drc=0 runtime_s=3039
+   stage=final cells=87135 ... setup_ps=65 hold_ps=8 stage_spread_ps=22 stage_worst_ps=82 fanout_max=10 lvt_pct=31.9 rvt_pct=66.6 slvt_pct=1.5 ir_vdd_pct=2.85 ir_vss_pct=2.25
+
+The final stage's ``setup_ps`` and ``hold_ps`` are the flow's own figures on its extraction.
+
+SLVT share and power at each step
+---------------------------------
+
+``grade-paths`` also reports the flavour shares of the placed standard cells and the power at TT
+with the timer's default activity, which is not the workload and serves only to compare the
+stages. Sign-off's figures on the workload (``+test=workload`` at 888 ps, TT) follow the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - LVT %
+     - RVT %
+     - SLVT %
+     - Power mW (TT, default activity)
+     - Leakage mW
+   * - place
+     - 32.4
+     - 67.1
+     - 0.5
+     - 205.00
+     - 1.190
+   * - clock tree
+     - 31.5
+     - 67.6
+     - 0.9
+     - 224.00
+     - 1.190
+   * - global route
+     - 31.9
+     - 66.6
+     - 1.5
+     - 232.00
+     - 1.200
+   * - final (rel2)
+     - 31.9
+     - 66.6
+     - 1.5
+     - 223.00
+     - 1.200
+
+On rel2's final database sign-off gave 106.1 mW on the workload at TT, 60.3 mW of it the SRAM
+estimate at the grade's SRAM power, and 1.226 mW of leakage, against release 1.1's 100.75 mW and
+1.215 mW in the same run. The SLVT share went from 0.28% in release 1.x to 1.5%, far below the
+28% allowed, and leakage rose by 1%.
+
+The release run (rel2)
+----------------------
+
+Run rel2 is ``make -j3 --output-sync=target signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5
+RUN_NAME=rel2`` on a clean clone of commit 8f54e14 in an empty build folder
+(``/var/cache/rel2``), started at 01:30 UTC. Release 1.0's detailed route (2,463 s) and the
+grade's (3,039 s) ran one after the other on the route lock, and the ECO routes of releases 1.0,
+1.1 and 2.0 waited on it as well. Release 1.0's stages rebuilt the databases of rel1, rc0 and rc2
+byte for byte, and release 1.1's resynthesis, routing and ECO those of rc1 and rc2:
+
+.. code-block:: text
+
+   886c2b6e6cc88b0dc89c845248d8ee35  build/lce/route/5_route.odb       (rel1, rc0, rc2, rel2)
+   84d3410663f11f819058b8c8770c8867  build/lce/final/6_final.v         (rel1, rc0, rc2, rel2)
+   3a2263c7921cefbe07b140890e760156  build/lce_eco/synth/1_synth.v     (rc1, rc2, rel2)
+   d2b301a178ae350c0a058f4b9c0c05dd  build/lce_eco/route/5_route.odb   (rc1, rc2, rel2)
+   19bfdf1a27c96a43e247617970c7e2d1  build/lce_eco/eco/5_eco.odb       (rc1, rc2, rel2)
+
+Release 1.0 signed off again: ``SIGNOFF PASS lce: 27 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults, record`` with ``--record`` and ``SIGNOFF PASS lce: 28 passed;
+not applicable: lock, frozen, antenna, rebuilt, levels, faults`` with ``--release``. Its own
+checks, the clock-tree report, the mutant proof, the random-start bench (55 runs) and the view
+check passed. The ``lock`` check was not applicable in both runs, because the clone had no lock
+folder beside it when they started (``there is no ../shared/lock, so nothing was compared``), as
+in rc1. With the folder in place, ``signoff run CONFIG --only lock`` passed for all three
+configurations on the same checkout (``build/signoff/lock-*``).
+
+Release 2.0's sign-off run with ``--record`` ended ``SIGNOFF FAIL lce-1125 (not signed off): 23
+passed; failed: slack, clocks, electrical, goals; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults, record``, and ``make`` stopped at 04:39 UTC after the jobs that were running, with
+release 1.1's stages through its timing ECO done. Setup passed with +79.8 ps at SS
+(``st_in_tvalid`` to ``u_aligner.st_rows_done[11]_reg/D``), and so did DRC, LVS, routing,
+equivalence, gate-level simulation, crossings, IR drop (1.03%) and the throughput goal
+(2.2482 Gpixel/s). The failures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Sign-off's line
+     - Cause
+   * - ``slack`` hold/shift/FF and ``goals`` ``hold_slack_shift_FF_ns``
+     - ``-0.012762 ns (at least 0), rst_n to u_reset_sync.stage[0]_reg/D``
+     - The clock tree left ``u_reset_sync.stage[0]_reg`` (at 133.1, 1.6 um, beside the ``rst_n``
+       pin) on the leaf ``clkbuf_4_2__f_clk_regs`` at 70.9, 8.9 um. The 62 um of wire add 38 ps
+       to its capture edge at FF.
+   * - ``clocks`` slew/func/TT and slew/shift/TT
+     - ``116.19 ps (at most 60), u_reset_sync.stage[0]_reg/CLK; 1 of 10470 pins over``
+     - The same wire.
+   * - ``electrical`` slew in both modes at SS, TT and FF
+     - ``20 pins over; worst g_lane[1].u_lane.gate[0].u_clock_gate.u_icg/SE 0.3449 ns (at most
+       0.32)`` at SS
+     - One net of the scan-enable tree (``net5747``, driven by ``place5748``) spans the lanes.
+       The flow repairs slew before routing, on estimates, and no stage after routing looks at
+       the tree, since the built functional mode holds ``scan_en`` at 0.
+   * - ``goals`` ``hold_slack_func_FF_ns``
+     - ``0.002151 (at least 0.01)``, ``st_in_tdata[57]`` to ``u_aligner.st_data[57]_reg/D``
+     - Sign-off sets the port delays from a reference register that at FF arrives at 147.9 ps,
+       11 ps before the mean of 158.9 ps. The ECO stage's session had every port path at
+       11.4 ps or more after its repair to 12 ps, and sign-off read 2.2 ps.
+
+The ECO of the grade (dev1125b)
+-------------------------------
+
+Commit eee8b5a gives the grade's ECO stage repairs of its own (``grade/eco.tcl``), which the
+Makefile takes into the grade's copy of ``eco.tcl`` before its setup and hold repair, so that no
+input of release 1.x changes. Run dev1125b took rel2's routed database of the grade through that
+stage in the development build folder, at 8 threads. The session's lines:
+
+.. code-block:: text
+
+   Before the ECO: wns_ps 0 tns_ps 0 setup_ps 65 hold_ps 8
+   Clock pin u_reset_sync.stage[0]_reg/CLK at 120.9 ps: from clknet_4_2__leaf_clk_regs to clknet_leaf_189_clk_regs, 14.4 um away
+   Moved 1 register clock pins to a nearer leaf
+   Scan enable buffer place5748: slowest load 350.5 ps, BUFx10_ASAP7_75t_L to BUFx12_ASAP7_75t_L
+   Scan enable buffer place5748: slowest load 346.7 ps, BUFx12_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
+   Scan enable buffer place5748: slowest load 342.1 ps, BUFx16f_ASAP7_75t_L to BUFx24_ASAP7_75t_L
+   Sized up 3 steps on the scan-enable tree of 397 buffers
+   Scan enable net net5747: slowest load 339.7 ps, 43 loads to a new buffer at 79.1 41.9 um
+   [INFO RSZ-0046] Found 199 endpoints with hold violations.
+       final |       0 |     193 |            0 |    +0.1% |  25.009 |   0.000 | param_region[3]_reg/D
+   [INFO RSZ-0046] Found 31 endpoints with hold violations.
+       final |       0 |      29 |            0 |    +0.0% |  12.027 |   0.000 | g_lane[1].u_lane.trap_class[1].stage0_gain[13]_reg/D
+   The ECO added, resized or removed 224 cells
+   Rerouting 806 nets
+
+Sizing alone moved the slowest scan-enable load by 8 ps, because the wire of ``net5747`` and not
+its driver makes the edge slow; the new buffer takes the 43 slowest loads. The first try of the
+port hold repair used a margin of 25 ps for every endpoint, which found 11,382 endpoints short of
+it, and was stopped before it inserted anything; the committed stage applies the 25 ps to paths
+from the input ports only and keeps 12 ps for the rest. The first routing attempt ended with 0
+violations by the router and 19 by the stage's check of the rerouted nets, which released 5 held
+nets for a second attempt. The check examines each rerouted net in a window of its own and took
+about 40 minutes for 806 nets, against 13 minutes for the 147 nets of rel2's ECO. The second attempt had not finished when this record was
+written, so no final database and no sign-off run exist for the repaired grade.
+
+Release 1.1 after the stop
+--------------------------
+
+@@REL2ECO@@
+
+Stamps of releases 1.0 and 1.1
+------------------------------
+
+A clone at tag ``v1.1`` (commit 15a70e1) was given a copy of rel2's build folder, which rel2 made
+at commit 8f54e14, with its outputs linked and its stamps copied. ``make -n final eco-final``
+printed ``make: Nothing to be done for 'final'.`` and ``make: Nothing to be done for
+'eco-final'.``: every input that the stamps of releases 1.0 and 1.1 hash, from the RTL and the
+patch to the scripts, constraints and settings of each stage, is the same at both commits. The
+grade's own inputs (``grade/``, ``constraints/lce_1125.func.sdc``, ``signoff/lce_1125*.toml`` and
+the copy of the stage scripts in ``build/lce_1125/src/``) enter no stamp of release 1.x. The
+byte-identical databases above show the same from the other side.

@@ -5,7 +5,8 @@ X-ray detector. For each pixel it subtracts the charge released by three trap cl
 corrected pixel east to the image chain and writes the updated trap state east to the memory fabric.
 Two correction lanes take one pixel each per cycle at 1.0625 GHz, which is 2.125 Gpixel/s. The block
 is flat ASAP7 with nine SRAM macros, an AHB-Lite register slave on its own 250 MHz clock, and full
-scan on 16 chains.
+scan on 16 chains. Release 2.0 is the same block closed at 1.125 GHz (888 ps) for a 64 frames/s
+mode of the panel, implemented afresh from synthesis; it is not signed off yet (see Status).
 
 ![Layout of lce, coloured by unit](doc/images/lce_layout.png)
 
@@ -26,28 +27,35 @@ runs with `--release`. rc2 rebuilt release 1.0's routed database and final netli
 as rel1 built them, and release 1.1's as the earlier release run rc1 built them. Release 1.1's own
 checks and views ran on rc2's database at commit b2b8439.
 
-| Target | Specification | Release 1.0 (rel1) | Release 1.1 (rc2) | Met |
-|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps | +40.3 ps worst slack (func, SS) | +42.1 ps (func, SS) | yes |
-| Hold at SS, TT and FF, both modes | 0 ps or more (1.1: 10 ps at FF, for flat timing at the chip) | +6.3 ps worst (FF, func and shift) | +11.7 ps worst (FF, shift; +11.9 ps func) | yes |
-| Fabric clock | 4.0 ns, asynchronous | timed, crossings bounded to 0.941 ns | the same, with the zero pixel count's crossing listed | yes |
-| Throughput | 2.1 Gpixel/s or more | 2.1233 Gpixel/s (45,056 pixels in 22,546 cycles, `+test=workload`) | 2.1233 Gpixel/s (45,056 pixels in 22,546 cycles, patched `+test=workload`) | yes |
-| Latency | 19 cycles at most, identical | 17 cycles for all 26,534 pairs admitted while `st_out_tready` was high (`make check-latency`) | 17 cycles for all 26,534 pairs (`make eco-checks`) | yes |
-| Stage balance | 94 ps | 67.0 ps, L3 74.9 ps to L9 141.9 ps (`make check-stage-balance`) | 70.8 ps, L3 71.2 ps to L9 142.0 ps | yes |
-| Lane register fanout | 24 loads | 11 loads (`make check-fanout`) | 11 loads | yes |
-| SLVT share | 28% of cells | 0.28% (`make check-slvt`) | 0.28% of 88,388 cells | yes |
-| Clock-pin slew at TT | 60 ps | 32.9 ps (at `scan_lockup_2_1`), 0 of 10,394 pins over | 36.7 ps | yes |
-| Clock trees | port registers within 5% or 30 ps of the mean | clk port skew 22.4 ps at SS (mean arrival 269 ps), hclk 3.2 ps (113 ps) | port registers within the limit at every corner (sign-off `clocks` passed) | yes |
-| Static IR drop | 3% per rail | 0.98% (6.8 mV), SRAM power as specified | 0.98% (6.8 mV) | yes |
-| Scan | 16 chains, balanced within one flop | 16 chains of 649 and 650 flops, every chain shifts (`make check-scan`) | 16 chains of 654 and 655 flops, every chain shifts | yes |
-| Scan ports buffered | a buffer at every port | 0 ports without one | 0 ports without one | yes |
-| Outline | 2.5:1, 54% starting utilization | 265.626 x 106.110 um core (2.503:1), 54.0% | unchanged (the ECO keeps the outline and pins) | yes |
-| Die area | 28,900 to 29,100 um2 | 267.786 x 108.270 um, 28,993 um2 | 28,993 um2 | yes |
-| Cells | about 78,000 synthesized (corrected from 50,000), at most 100,000 placed | 78,470 synthesized, 87,688 placed | 78,005 synthesized, 88,388 placed | yes |
-| ECO | cells added only, none moved or removed | | 700 cells added, 0 moved, 0 removed, 0 resized, 2,775 nets rerouted by sign-off's count (`nets_rerouted`, `frozen` passed) | yes |
-| DRC, LVS, routing | no error beyond a stock block's | clean | clean | yes |
-| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100% lines and branches, 100% and 95% of mutants (`ci-function-eco`) | yes |
-| Power | | 100.7 mW at TT on the workload, 56.9 mW of it SRAM (estimate) | 100.75 mW at TT on the workload, 56.9 mW of it SRAM (estimate) | |
+Release 2.0's figures come from run rel2 (`runs/13-release-2.0.rst`): `make -j3 signoff
+SIGNOFF_RELEASE=1` on a clean clone of commit 8f54e14 in an empty build folder, which rebuilt
+releases 1.0 and 1.1 byte for byte and stopped when release 2.0's sign-off run failed. Its own
+checks ran on the same database with `make grade-checks` at that commit. Release 2.0 is not
+signed off: the Met column gives 1.x / 2.0, and the Status section says what is open.
+
+| Target | Specification | Release 1.0 (rel1) | Release 1.1 (rc2) | Release 2.0 (rel2, not signed off) | Met (1.x / 2.0) |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 941 ps; 888 ps for 2.0 | +40.3 ps worst slack (func, SS) | +42.1 ps (func, SS) | +79.8 ps (func, SS, `st_in_tvalid`) | yes / yes |
+| Hold at SS, TT and FF, both modes | 0 ps or more (1.1: 10 ps at FF, for flat timing at the chip); 2.0: 10 ps at FF | +6.3 ps worst (FF, func and shift) | +11.7 ps worst (FF, shift; +11.9 ps func) | +2.2 ps at FF func and -12.8 ps at FF shift (`rst_n`) | yes / no |
+| Fabric clock | 4.0 ns, asynchronous | timed, crossings bounded to 0.941 ns | the same, with the zero pixel count's crossing listed | timed, crossings bounded to 0.888 ns | yes / yes |
+| Throughput | 2.1 Gpixel/s or more; 2.0: 2.2 Gpixel/s at 1.125 GHz | 2.1233 Gpixel/s (45,056 pixels in 22,546 cycles, `+test=workload`) | 2.1233 Gpixel/s (45,056 pixels in 22,546 cycles, patched `+test=workload`) | 2.2482 Gpixel/s (the same pixels and cycles at 1.125 GHz) | yes / yes |
+| Latency | 19 cycles at most, identical | 17 cycles for all 26,534 pairs admitted while `st_out_tready` was high (`make check-latency`) | 17 cycles for all 26,534 pairs (`make eco-checks`) | 17 cycles for all 26,534 pairs (`make grade-checks`) | yes / yes |
+| Stage balance | 94 ps; 2.0: 89 ps | 67.0 ps, L3 74.9 ps to L9 141.9 ps (`make check-stage-balance`) | 70.8 ps, L3 71.2 ps to L9 142.0 ps | 21.5 ps, L4 82.1 ps to L10 103.6 ps | yes / yes |
+| Lane register fanout | 24 loads | 11 loads (`make check-fanout`) | 11 loads | 10 loads | yes / yes |
+| SLVT share | 28% of cells | 0.28% (`make check-slvt`) | 0.28% of 88,388 cells | 1.49% of 87,135 cells | yes / yes |
+| Clock-pin slew at TT | 60 ps | 32.9 ps (at `scan_lockup_2_1`), 0 of 10,394 pins over | 36.7 ps | 116.2 ps at `u_reset_sync.stage[0]_reg/CLK`, 1 of 10,470 pins over | yes / no |
+| Clock trees | port registers within 5% or 30 ps of the mean | clk port skew 22.4 ps at SS (mean arrival 269 ps), hclk 3.2 ps (113 ps) | port registers within the limit at every corner (sign-off `clocks` passed) | port registers within the limit at every corner (clk 18.4 ps at SS against 44.4 ps) | yes / yes |
+| Static IR drop | 3% per rail; 2.0: SRAM power 4.24 and 2.65 mW | 0.98% (6.8 mV), SRAM power as specified | 0.98% (6.8 mV) | 1.03% (7.22 mV) | yes / yes |
+| Scan | 16 chains, balanced within one flop | 16 chains of 649 and 650 flops, every chain shifts (`make check-scan`) | 16 chains of 654 and 655 flops, every chain shifts | 16 chains, 10,468 flops, every chain shifts | yes / yes |
+| Slew and capacitance | the library's limits (0.32 ns slew) | passed (sign-off `electrical`) | passed | 20 scan-enable pins over the slew limit at SS, worst 0.345 ns at a lane clock gate's SE pin | yes / no |
+| Scan ports buffered | a buffer at every port | 0 ports without one | 0 ports without one | 0 ports without one | yes / yes |
+| Outline | 2.5:1, 54% starting utilization; 2.0: release 1.1's outline, macros and pins | 265.626 x 106.110 um core (2.503:1), 54.0% | unchanged (the ECO keeps the outline and pins) | unchanged (265.626 x 106.110 um core) | yes / yes |
+| Die area | 28,900 to 29,100 um2 | 267.786 x 108.270 um, 28,993 um2 | 28,993 um2 | 28,993 um2 | yes / yes |
+| Cells | about 78,000 synthesized (corrected from 50,000), at most 100,000 placed | 78,470 synthesized, 87,688 placed | 78,005 synthesized, 88,388 placed | 78,005 synthesized, 87,135 placed | yes / yes |
+| ECO | cells added only, none moved or removed | | 700 cells added, 0 moved, 0 removed, 0 resized, 2,775 nets rerouted by sign-off's count (`nets_rerouted`, `frozen` passed) | none (implemented from synthesis) | yes / - |
+| DRC, LVS, routing | no error beyond a stock block's | clean | clean | clean | yes / yes |
+| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100% lines and branches, 100% and 95% of mutants (`ci-function-eco`) | release 1.1's design and bench (`ci-function-eco`) | yes / yes |
+| Power | | 100.7 mW at TT on the workload, 56.9 mW of it SRAM (estimate) | 100.75 mW at TT on the workload, 56.9 mW of it SRAM (estimate) | 106.1 mW at TT on the workload at 888 ps, 60.3 mW of it SRAM (estimate) |  |
 
 The planned size of 50,000 cells was an early estimate. Two lanes are the setting nearest it, since
 the block grows in whole lanes of about 26,500 cells: 77,527 cells with two lanes in the first
@@ -69,7 +77,11 @@ runs. Release 1.0's RTL, bench and flow scripts are unchanged since, and run rc0
 routed database and final netlist byte for byte from an empty build folder, and so did run rc2
 (`runs/12-release-1.1.rst`). In rc2 its sign-off runs ended `SIGNOFF PASS lce: 28 passed` with
 `--record` and `SIGNOFF PASS lce: 29 passed` with `--release`, and its own checks, the mutant
-proof, the random-start bench and the view check passed.
+proof, the random-start bench and the view check passed. Run rel2 rebuilt it byte for byte once more at commit
+8f54e14, and its sign-off ended `SIGNOFF PASS lce: 27 passed` with `--record` and `SIGNOFF PASS
+lce: 28 passed` with `--release`, with `lock` not applicable (see Open points); its own checks,
+the mutant proof, the random-start bench and the view check passed again
+(`runs/13-release-2.0.rst`).
 
 The RTL was frozen at commit 1668e70 and is now locked with the bench. Timing figures that touch
 the SRAMs rest on their typical-only views with a 10% derate, and SRAM power is the specified
@@ -112,9 +124,59 @@ fabric register beside the register slave in the south-west, and the patched log
 of the long nets lie along the path between them. The hold buffers of shift mode are spread over
 the restitched chains. No cell of release 1.0 is gone from the DEF.
 
+### Release 2.0
+
+Release 2.0 is release 1.1's function closed at 1.125 GHz, from synthesis of the patched RTL in
+its own build folder (`build/lce_1125/`), with release 1.1's outline, macro placement and pins,
+its own constraints (`constraints/lce_1125.func.sdc`), settings (`grade/settings.tcl`), design
+file (`grade/design.json`) and sign-off configuration (`signoff/lce_1125.toml`, which includes the
+locked `signoff/lce_1125.limits.toml`). It is not signed off.
+
+The release run rel2 (`make -j3 signoff SIGNOFF_RELEASE=1` at commit 8f54e14, from an empty
+build folder) rebuilt releases 1.0 and 1.1 byte for byte and signed off release 1.0 again, and
+release 2.0's sign-off run ended `SIGNOFF FAIL lce-1125 (not signed off): 23 passed; failed:
+slack, clocks, electrical, goals`. Setup passed with +79.8 ps at SS, and so did DRC, LVS,
+routing, equivalence, gate-level simulation, crossings, IR drop and the throughput goal
+(2.2482 Gpixel/s against 2.2). It failed on hold at FF (-12.8 ps from `rst_n` in the shift mode,
++2.2 ps on the `st_in_*` port registers against the 10 ps goal), on the clock-pin slew of the
+reset synchronizer's first stage (116 ps at TT, 62 um from its clock leaf) and on the slew of
+one scan-enable net at the lanes' clock gates (0.345 ns against 0.32 ns). The run stopped there,
+and `make eco-signoff SIGNOFF_RELEASE=1` then finished release 1.1 in the same folder at the same
+commit. Commit eee8b5a adds a stage of the grade's own to its ECO (`grade/eco.tcl`) that repairs
+the three causes; on run dev1125b the stage moved that clock pin to a leaf 14.4 um
+away, gave the 43 slowest scan-enable loads a buffer of their own and repaired the port paths to
+25 ps in its own timing, but its routing had not yet passed the stage's check of the rerouted
+nets (19 violations after the first attempt), so no sign-off has judged it (`runs/13-release-2.0.rst`). The release run that rebuilds and signs off all three releases
+in one `make signoff` at one commit is still to be made for release 2.0.
+
+![Layout of release 2.0, coloured by unit](doc/images/lce_1125_layout.png)
+
+The picture shows the final layout of release 2.0 in run rel2, the database whose sign-off
+failed, drawn by `make grade-picture`. The macros stand where release 1.1 has them. The placer
+put lane 1 under the parameter memories and the write-back banks in the north, lane 0 along the
+south, the write-back logic in the east beside its banks and the aligner in the west beside the
+stream pins.
+
 ### Open points
 
-Nothing is listed in `signoff/pending`. These points stay open:
+`signoff/pending` lists the five items under which release 2.0's sign-off failed in run rel2
+(hold at FF in both modes and its two goals, the clock-pin slew and the scan-enable slew), each
+with its figure and cause; nothing of releases 1.0 and 1.1 is listed. These points stay open:
+
+- Release 2.0 is not signed off, and no single run has yet rebuilt and signed off all three
+  releases: rel2 stopped at release 2.0's failed sign-off, and release 1.1's sign-off, own
+  checks and views were finished by a second `make` in the same folder at the same commit.
+- In rel2 the `lock` check was not applicable in the sign-off runs of releases 1.0 and 2.0,
+  because the clone had no lock folder beside it when they started. `signoff run CONFIG --only
+  lock` passed afterwards for all three configurations on that checkout, and release 1.1's runs
+  compared the lock.
+- The project's clock-slew check (`check-clock-slew`) reads the SDC only, for a clock-path limit
+  that would hide slow edges. The slew at every clock pin is sign-off's `clocks` check, which
+  found the 116 ps pin of release 2.0 that the own checks passed in rel2.
+- The synthesis target reaches no ABC command. `flow/lce/synth.tcl` passes the period to `abc
+  -D`, but its ABC script holds no `{D}`, so the mapping is the same at every period, and release
+  2.0's netlist is release 1.1's byte for byte. Changing the script would change the synthesis
+  input of releases 1.0 and 1.1.
 
 - The SRAMs have typical-only timing views (a 10% derate stands in at SS and FF), and SRAM power
   is the specified estimate.
@@ -143,8 +205,10 @@ Nothing is listed in `signoff/pending`. These points stay open:
   that drops that bit passed the full-range run (`make demo-eco-bench-full` now drops the hold
   register's bit 24 instead).
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed all 7 steps on commit b2b8439 in 877
-seconds. The commits after it, up to tag `v1.1`, change only documents and run records.
+CI (`.ci/run` on a clean clone with an empty HOME) passed all 12 steps on commit 8f54e14 in 637
+seconds and on commit eee8b5a in 1,011 seconds, where it ran at a lower priority beside other
+runs. The commits after eee8b5a change only documents, run records and
+`signoff/pending`.
 
 ## Using the repository
 
@@ -162,19 +226,27 @@ command, which is the project's sign-off. The ASAP7 platform is read in place fr
 | `make demo-eco-guards` | the ECO routing session's guards, each on a bad input spoiled from the routed database (`ECO_DEMO_ODB`) |
 | `make demo-eco-bench-full` | the full count range run of release 1.1 on a bench whose hold register drops bit 24, which must fail |
 | `make eco-picture` | draws the cells that release 1.1's ECO added over release 1.0's layout |
-| `make signoff` | rebuilds both releases to GDS and signs them off: `release-signoff` runs `signoff run signoff/lce.toml`, the own checks, the mutant proof, the random-start bench and the hand-off views of release 1.0, and `eco-signoff` runs `signoff run signoff/lce_eco.toml`, the own checks, the full count range (`eco-bench-full`) and the views of release 1.1; `SIGNOFF_FLAGS=--record` or `SIGNOFF_FLAGS=--release` is passed to sign-off, one in each run, and `make -j2` runs the releases side by side (set `SIGNOFF_JOBS` to half the threads) |
+| `make signoff` | rebuilds the three releases to GDS and signs them off: `release-signoff` runs `signoff run signoff/lce.toml`, the own checks, the mutant proof, the random-start bench and the hand-off views of release 1.0, `eco-signoff` runs `signoff run signoff/lce_eco.toml`, the own checks, the full count range (`eco-bench-full`) and the views of release 1.1, and `grade-signoff` builds release 2.0 and runs `signoff run signoff/lce_1125.toml`, its own checks and its path report, after which `grade-handoff` writes its views; with `SIGNOFF_RELEASE=1` each sign-off run records its figures (`--record`) and a second run applies the release bars (`--release`, into `build/signoff/NAME-release`); `make -j3` runs the releases side by side (set `SIGNOFF_JOBS` to a third of the threads), and detailed routes and ECO routes wait for one another on `build/route.lock` |
+| `make grade-synth`, `grade-floorplan`, `grade-place`, `grade-cts`, `grade-route`, `grade-eco`, `grade-final` | release 2.0's flow stages from synthesis of release 1.1's patched RTL, with the stage scripts of release 1.x and `grade/settings.tcl` (888 ps); databases under `build/lce_1125/`, at 8 threads (`GRADE_THREADS`) whatever `NUM_THREADS` is |
+| `make grade-paths GRADE_PATH_STAGE=place` (or `cts`, `grt`, `final`) | the worst setup path of each group of the closure plan at SS on that stage's database, then the flavour shares and power at TT with the timer's default activity (`build/lce_1125/reports/paths_STAGE.txt`) |
+| `make grade-checks`, `make grade-handoff`, `make grade-picture` | the own checks of release 2.0 (stage balance at 89 ps), its views and their check against release 1.1's LEF (`GRADE_LEF_REFERENCE`), and its layout picture |
+| `make grade-ci-flow`, `grade-early`, `grade-floorplan-check`, `grade-lock` | release 2.0's CI steps: the flow through global placement with both mode checks, the early sign-off run, the floorplan check and `signoff run signoff/lce_1125.toml --only lock` |
 | `make handoff`, `make eco-handoff` | the hand-off views in `build/lce/handoff/` or `build/lce_eco/handoff/` and their check (`doc/integration.rst`) |
-| `make checks`, `make eco-checks` | latency, stage balance, lane fanout, SLVT share, four-state simulation and scan shift on release 1.0 or 1.1, and for 1.1 the slew on the clock leaves that the ECO loaded (`eco-leaves`; `make demo-eco-leaves` shows it failing) |
+| `make checks`, `make eco-checks` | latency, stage balance (94 ps), lane fanout, SLVT share, four-state simulation and scan shift on release 1.0 or 1.1, and for 1.1 the slew on the clock leaves that the ECO loaded (`eco-leaves`; `make demo-eco-leaves` shows it failing) |
 | `make prove-mutants`, `make check-random-start` | the mutant equivalence proof and the bench from random start states at five seeds |
 
-CI runs `.ci/run`, which installs what the steps use and runs the steps of `make ci` in three
-lanes side by side on the machine's 15 cores. The flow lane runs `ci-flow` at 8 threads, with the
-checks of the two modes together, and then `ci-early` and `ci-floorplan` together. The second lane
-runs `ci-model` and then `ci-function` with 4 jobs, and the third runs `ci-function-eco` with 3.
-Each step writes its output to `build/ci/STEP.log`, which is printed whole when the step ends, and
-a step that fails fails CI. The goals (throughput and die area) need a routed database, so they
-are judged by whole sign-off runs and not in CI. The mutant proof and the random-start bench take
-10 to 12 minutes together and run in `make signoff`.
+CI runs `.ci/run`, which installs what the steps use, writes the patched copy of release 1.1
+(`make eco-src`) and then runs four lanes side by side on the machine's 15 cores. The flow lane
+runs `ci-flow` at 5 threads, with the checks of the two modes together, and then `ci-early` and
+`ci-floorplan` together. The grade's lane runs `grade-ci-flow` at 5 threads (release 2.0's flow
+through global placement with the checks of both modes), `grade-lock`, and then `grade-early` and
+`grade-floorplan-check` together. The third lane runs `ci-model` and then `ci-function` with 3
+jobs, and the fourth runs `ci-function-eco` with 2. Release 2.0's design and bench are release
+1.1's, so `ci-function-eco` covers their coverage and mutants. Each step writes its output to
+`build/ci/STEP.log`, which is printed whole when the step ends, and a step that fails fails CI.
+The goals (throughput and die area) need a routed database, so they are judged by whole sign-off
+runs and not in CI. The mutant proof and the random-start bench take 10 to 12 minutes together
+and run in `make signoff`.
 
 Each flow stage, the latency bench of `make checks` and each hand-off view is rerun only when the
 content of its inputs changes: its scripts, sources and constraints, the settings that its
@@ -187,6 +259,10 @@ stages after it as they are. To force a stage, delete its output or its stamp. N
 different `NUM_THREADS` reruns every OpenROAD stage, because the placer and the router can give
 another result with another thread count. The kit and the installed tools are not hashed, so
 delete `build/lce/stamps/` after you update either.
+Release 1.1's stamps lie beside release 1.0's. Release 2.0's lie in `build/lce_1125/stamps/`: its
+stage scripts are copied into `build/lce_1125/src/` with `grade/settings.tcl` appended to their
+set-up, and that copy, the grade's constraints and `GRADE_THREADS` are inputs of its stamps, so no
+input of release 1.0's or 1.1's stages changes with the grade.
 
 A build folder made before the stamps existed has no stamps, and every stage in it would rerun.
 Run `make adopt-stamps` once to take its outputs as made from the sources and settings that you
