@@ -832,11 +832,10 @@ Outline, pins and views
 The outline, the macro placement and the pin placement are release 1.1's, so the grade drops into
 the same slot. The view check of the grade compares its LEF with release 1.1's and requires the
 same SIZE, ORIGIN and CLASS and the same pins, each with the same layer and shapes
-(``--same-footprint``). rel2 stopped before the grade's views, so that comparison has not yet run on
-the grade. On run rc2's views it found the 400 pins of release 1.1's LEF equal to release
-1.0's, and ``make check-views-demo`` shows it failing on a reference LEF with ``st_out_tready``
-moved 0.864 um along the east edge.
-The Liberty views, the netlist, the parasitics and the constraint
+(``--same-footprint``). On rel2's database ``make grade-handoff`` wrote the grade's views, and
+the check passed: ``footprint: SIZE 267.786 x 108.270, ORIGIN, CLASS and 400 pins compared with
+build/lce_eco/handoff/lce.lef, 0 of them differ``. The grade's ``lce.lef`` is byte for byte
+release 1.1's. The Liberty views, the netlist, the parasitics and the constraint
 files are the grade's own, and they do not mix with release 1.1's, since every cell and every
 clock tree was placed afresh.
 

@@ -1,16 +1,18 @@
-Release 2.0, the 1.125 GHz grade (dev1125, cigrade, rel2)
-==========================================================
+Release 2.0, the 1.125 GHz grade (dev1125, cigrade, rel2, dev1125b)
+=====================================================================
 
 Release 2.0 is release 1.1's function implemented afresh at an 888 ps core period. This record
-covers the development run of the grade (dev1125), the CI trial of the grade's lane (cigrade) and
-the release run (rel2), which rebuilt and signed off all three releases in one ``make signoff``.
+covers the development run of the grade (dev1125), the CI trials of the grade's lane (cigrade),
+the release run (rel2), which was to rebuild and sign off all three releases in one ``make
+signoff`` and stopped when release 2.0's sign-off failed, and the grade's first ECO repair
+(dev1125b).
 
 Synthesis
 ---------
 
 The grade synthesizes the locked RTL with ``eco/rtl.patch`` (``make eco-src``) with ABC's delay
-target at 888 ps. The netlist came out byte for byte release 1.1's resynthesized netlist, which
-ABC mapped for 941 ps:
+target at 888 ps. The netlist came out byte for byte release 1.1's resynthesized netlist, whose
+target was 941 ps:
 
 .. code-block:: text
 
@@ -24,8 +26,7 @@ delay target only where a script holds that string (``yosys -p "help abc"``, opt
 grade's synthesis target is therefore set to 888 ps and read by no command. Giving the script a
 ``{D}`` would change the synthesis input of releases 1.0 and 1.1, so it is left as it is and listed
 as an open point. Every gain of the grade comes from the physical stages: timing-driven placement
-and repair against 888 ps, SLVT where a path needs it, and copies and sizing where the placement
-puts the loads.
+and repair against 888 ps, with SLVT cells and sizing where a path needs them.
 
 Worst paths by group
 --------------------
@@ -35,8 +36,11 @@ the functional mode with ``scan_en`` low, the groups of the closure plan. The co
 888 ps" is release 1.1's final database timed at 888 ps with its sign-off parasitics and the
 grade's constraints, which is where the grade starts from. The other columns are the grade's own
 stages in rel2 (place, clock tree, global routing with its estimated parasitics, and the final
-database with sign-off's parasitics). The place and clock-tree figures of dev1125 were the same
-to 0.1 ps. Slacks are in ps.
+database with sign-off's parasitics). dev1125 gave the same figures at place, clock tree and
+global route. Slacks are in ps. The first column comes from ``scripts/report_path_groups.tcl``
+run by hand with ``GROUP_DB=build/lce_eco/final/6_final.odb GROUP_BUILT=1
+GROUP_SPEF=build/signoff/lce-eco/parasitics/SS.spef`` and the grade's ``FLOW_DIR``, ``SDC_FUNC``
+and ``SDC_SHIFT``, as ``make grade-paths`` sets them.
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +251,8 @@ antenna, rebuilt, levels, faults, record`` with ``--record`` and ``SIGNOFF PASS 
 not applicable: lock, frozen, antenna, rebuilt, levels, faults`` with ``--release``. Its own
 checks, the clock-tree report, the mutant proof, the random-start bench (55 runs) and the view
 check passed. The ``lock`` check was not applicable in both runs, because the clone had no lock
-folder beside it when they started (``there is no ../shared/lock, so nothing was compared``), as
-in rc1. With the folder in place, ``signoff run CONFIG --only lock`` passed for all three
+folder beside it when they started, and the tool's note says that nothing was compared, as in
+rc1. With the folder in place, ``signoff run CONFIG --only lock`` passed for all three
 configurations on the same checkout (``build/signoff/lock-*``).
 
 Release 2.0's sign-off run with ``--record`` ended ``SIGNOFF FAIL lce-1125 (not signed off): 23
@@ -324,7 +328,51 @@ written, so no final database and no sign-off run exist for the repaired grade.
 Release 1.1 after the stop
 --------------------------
 
-@@REL2ECO@@
+After rel2 stopped, ``make -j2 --output-sync=target eco-signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5
+RUN_NAME=rel2`` ran in the same folder at the same commit, from 04:45 to 06:07 UTC. The stamps
+kept every stage that rel2 had built, and the finishing stage of release 1.1 ran. Its sign-off
+ended ``SIGNOFF PASS lce-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``
+with ``--record`` and ``SIGNOFF PASS lce-eco: 30 passed; not applicable: antenna, rebuilt, levels,
+faults`` with ``--release``, the lock compared in both. Every own check passed (latency 17 cycles
+for 26,534 pairs, stage balance 70.8 ps, fanout 11, SLVT 0.28%, four-state, 16 chains of 10,468
+flops, the clock-tree report and the 18 leaves that the ECO loaded), the full count range passed
+(``ZERO_PIXELS 07000000 after frame 131``), and the view check of release 1.1's views passed.
+
+On the grade's rel2 database, ``make grade-checks`` at the same commit passed every own check:
+
+.. code-block:: text
+
+   check_latency PASS: 26534 pairs admitted while st_out_tready was high, all at 17 cycles (limit 19)
+   check_stage_balance PASS: stage slack spread 21.5 ps (L4 82.1 ps to L10 103.6 ps), limit 89 ps
+   check_fanout PASS: 8522 lane register outputs, worst 10 loads, limit 24
+   check_slvt PASS: SLVT 1.49% of 87135 placed cells, limit 28%
+   check_clock_slew PASS: no SDC sets set_max_transition -clock_path
+   check_fourstate PASS: 10 control outputs known for 1000 clk cycles after reset
+   check_scan PASS: 16 chains, 10468 flops, each shifts with its listed length
+
+``check_clock_slew`` reads the SDC only. The clock-tree report (``report-clock-tree``, which
+reports and judges nothing) shows the same pin at SS:
+
+.. code-block:: text
+
+   corner tree              sinks    min ps   mean ps    max ps   skew ps   slew ps
+   SS     clk registers     10263     266.5     288.1     326.8      60.3     120.9
+   SS     clk registers    slowest clock edge 120.9 ps at u_reset_sync.stage[0]_reg/CLK
+
+
+``make grade-handoff`` at the same commit then wrote the grade's views from that database and
+checked them against each other, the pin table, flat timing at SS and FF, and release 1.1's
+abstract:
+
+.. code-block:: text
+
+   check_views: footprint: SIZE 267.786 x 108.270, ORIGIN, CLASS and 400 pins compared with build/lce_eco/handoff/lce.lef, 0 of them differ
+   check_views: lce_ss.lib: 1218 figures within 5 ps of flat timing; ports without arcs, as in flat timing: ['htrans[0]']
+   check_views PASS: views agree with each other, with the specification's pin table and with flat timing within 5 ps at SS and FF, and lce.lef has the footprint and pins of build/lce_eco/handoff/lce.lef
+
+The grade's ``lce.lef`` is byte for byte release 1.1's. The views' README names commit 8f54e14
+as dirty, because rel2's run with ``--record`` had written the grade's figures into the clone's
+``runs/signoff.csv``.
 
 Stamps of releases 1.0 and 1.1
 ------------------------------
@@ -337,3 +385,5 @@ patch to the scripts, constraints and settings of each stage, is the same at bot
 grade's own inputs (``grade/``, ``constraints/lce_1125.func.sdc``, ``signoff/lce_1125*.toml`` and
 the copy of the stage scripts in ``build/lce_1125/src/``) enter no stamp of release 1.x. The
 byte-identical databases above show the same from the other side.
+The same copy at commit 4147514, after the grade's ECO stage came in with eee8b5a, gave the
+same two lines.

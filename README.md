@@ -77,10 +77,10 @@ runs. Release 1.0's RTL, bench and flow scripts are unchanged since, and run rc0
 routed database and final netlist byte for byte from an empty build folder, and so did run rc2
 (`runs/12-release-1.1.rst`). In rc2 its sign-off runs ended `SIGNOFF PASS lce: 28 passed` with
 `--record` and `SIGNOFF PASS lce: 29 passed` with `--release`, and its own checks, the mutant
-proof, the random-start bench and the view check passed. Run rel2 rebuilt it byte for byte once more at commit
-8f54e14, and its sign-off ended `SIGNOFF PASS lce: 27 passed` with `--record` and `SIGNOFF PASS
-lce: 28 passed` with `--release`, with `lock` not applicable (see Open points); its own checks,
-the mutant proof, the random-start bench and the view check passed again
+proof, the random-start bench and the view check passed. Run rel2 rebuilt it byte for byte once
+more at commit 8f54e14, and its sign-off ended `SIGNOFF PASS lce: 27 passed` with `--record`
+and `SIGNOFF PASS lce: 28 passed` with `--release`, with `lock` not applicable (see Open points);
+its own checks, the mutant proof, the random-start bench and the view check passed again
 (`runs/13-release-2.0.rst`).
 
 The RTL was frozen at commit 1668e70 and is now locked with the bench. Timing figures that touch
@@ -111,6 +111,11 @@ count range (`+test=zero_full`, COUNT 2^24) passed, and `make eco-handoff` wrote
 their check passed. `make signoff` itself stopped in rc2 after release 1.1's sign-off had
 passed, because two sub-makes built the patched bench at once; `eco-signoff` now runs them one
 after another, and the checks ran at that commit (`runs/12-release-1.1.rst`).
+Run rel2 rebuilt release 1.1's databases byte for byte from an empty build folder at commit
+8f54e14, and a second `make eco-signoff SIGNOFF_RELEASE=1` in the same folder finished it: its
+sign-off ended `SIGNOFF PASS lce-eco: 29 passed` with `--record` and `SIGNOFF PASS lce-eco: 30
+passed` with `--release`, and its own checks, the full count range and the view check passed
+again (`runs/13-release-2.0.rst`).
 The trial eco1 had failed sign-off on electrical (the read flag at 54 fF, 0.67 ns of slew on the
 hold bus) and routing (one M2 end-of-line keep-out beside a new flop), which the flow now avoids by
 buffering the ECO's own long nets and rerouting held wires near new cells.
@@ -142,12 +147,16 @@ routing, equivalence, gate-level simulation, crossings, IR drop and the throughp
 reset synchronizer's first stage (116 ps at TT, 62 um from its clock leaf) and on the slew of
 one scan-enable net at the lanes' clock gates (0.345 ns against 0.32 ns). The run stopped there,
 and `make eco-signoff SIGNOFF_RELEASE=1` then finished release 1.1 in the same folder at the same
-commit. Commit eee8b5a adds a stage of the grade's own to its ECO (`grade/eco.tcl`) that repairs
-the three causes; on run dev1125b the stage moved that clock pin to a leaf 14.4 um
-away, gave the 43 slowest scan-enable loads a buffer of their own and repaired the port paths to
-25 ps in its own timing, but its routing had not yet passed the stage's check of the rerouted
-nets (19 violations after the first attempt), so no sign-off has judged it (`runs/13-release-2.0.rst`). The release run that rebuilds and signs off all three releases
-in one `make signoff` at one commit is still to be made for release 2.0.
+commit. On rel2's database of release 2.0, `make grade-checks` passed every own check
+(latency, stage balance at 89 ps, fanout, SLVT share, four-state, scan and the clock-tree
+report), and `make grade-handoff` wrote the views and their check passed, with the footprint and
+400 pins equal to release 1.1's; the grade's LEF is byte for byte release 1.1's. Commit eee8b5a adds a stage of the grade's own to its ECO (`grade/eco.tcl`) that repairs
+the three causes. On run dev1125b the stage moved that clock pin to a leaf 14.4 um away, gave
+the 43 slowest scan-enable loads a buffer of their own and repaired the port paths to 25 ps in
+its own timing, but its routing had not yet passed the stage's check of the rerouted
+nets (19 violations after the first attempt), so no sign-off has judged it
+(`runs/13-release-2.0.rst`). The release run that rebuilds and signs off all three releases in
+one `make signoff` at one commit is still to be made for release 2.0.
 
 ![Layout of release 2.0, coloured by unit](doc/images/lce_1125_layout.png)
 
@@ -177,7 +186,11 @@ with its figure and cause; nothing of releases 1.0 and 1.1 is listed. These poin
   -D`, but its ABC script holds no `{D}`, so the mapping is the same at every period, and release
   2.0's netlist is release 1.1's byte for byte. Changing the script would change the synthesis
   input of releases 1.0 and 1.1.
-
+- `runs/signoff.csv` holds no figures of release 2.0. rel2's run with `--record` wrote those of
+  the failed database into its clone, and they were not taken in, so that the grade's release
+  run records its own.
+- The ECO stage's check of rerouted nets takes each net in a window of its own, about 3 s a net:
+  13 minutes for the 147 nets of rel2's ECO of the grade and about 40 for the 806 of dev1125b.
 - The SRAMs have typical-only timing views (a 10% derate stands in at SS and FF), and SRAM power
   is the specified estimate.
 - The one surviving mutant of release 1.0 is settled by the project's own proof
@@ -206,9 +219,8 @@ with its figure and cause; nothing of releases 1.0 and 1.1 is listed. These poin
   register's bit 24 instead).
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed all 12 steps on commit 8f54e14 in 637
-seconds and on commit eee8b5a in 1,011 seconds, where it ran at a lower priority beside other
-runs. The commits after eee8b5a change only documents, run records and
-`signoff/pending`.
+seconds, and on commits eee8b5a and 4147514 in 1,011 and 1,061 seconds, where it ran at a lower
+priority beside other runs. The commits after 4147514 change only documents and run records.
 
 ## Using the repository
 
