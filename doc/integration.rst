@@ -25,7 +25,9 @@ Hand-off views
 ``make eco-handoff`` writes release 1.1's views the same way into ``build/lce_eco/handoff/``. Its LEF is
 byte for byte release 1.0's (run rc2), since the ECO keeps the outline, pins, grid and
 obstructions. Take release 1.1's Liberty views, netlist and parasitics, since the new registers
-load the clock trees.
+load the clock trees. ``make grade-handoff`` writes release 2.0's views into ``build/lce_1125/handoff/``;
+its LEF is byte for byte release 1.1's as well (run rel2), and every other view is its own (see
+the last section).
 
 .. list-table::
    :header-rows: 1
@@ -843,9 +845,37 @@ Clock
 -----
 
 ``clk`` has a period of 888 ps. ``hclk`` (4.0 ns), ``scan_clk`` (10 ns) and every other clock
-figure of the Clocks section keep their values. The grade's Liberty views give the insertion delay
-arcs. Until they are built, the table gives sign-off's mean register arrival of each clock with
-5% OCV and the block SDC's driver on the clock pin, beside release 1.1's from the same run.
+figure of the Clocks section keep their values. The first table gives the clock-tree-path arcs
+of the Liberty views of both releases from run rel2, without OCV and with the clock pin driven
+ideally, shortest to longest over every sink of the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Corner
+     - Clock
+     - Release 1.1, insertion delay (ps)
+     - Release 2.0, insertion delay (ps)
+   * - SS
+     - ``clk``
+     - 226.2 to 337.4
+     - 226.6 to 298.7
+   * - SS
+     - ``hclk``
+     - 89.8 to 109.1
+     - 83.7 to 99.1
+   * - FF
+     - ``clk``
+     - 135.4 to 203.9
+     - 134.4 to 192.4
+   * - FF
+     - ``hclk``
+     - 58.4 to 72.2
+     - 51.5 to 61.4
+
+The second gives sign-off's mean register arrival of each clock with 5% OCV and the block SDC's
+driver on the clock pin, from the same run.
 
 .. list-table::
    :header-rows: 1

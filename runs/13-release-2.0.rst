@@ -295,7 +295,10 @@ The ECO of the grade (dev1125b)
 
 Commit eee8b5a gives the grade's ECO stage repairs of its own (``grade/eco.tcl``), which the
 Makefile takes into the grade's copy of ``eco.tcl`` before its setup and hold repair, so that no
-input of release 1.x changes. Run dev1125b took rel2's routed database of the grade through that
+input of release 1.x changes. The insertion needs exactly one ``repair_timing -setup`` line in the copy; on
+a scratch clone of 4147514 whose ``flow/lce/eco.tcl`` had that line deleted, the copy stopped
+with ``build/x/src/flow/lce/eco.tcl has no single setup repair line to take grade/eco.tcl
+before``. Run dev1125b took rel2's routed database of the grade through that
 stage in the development build folder, at 8 threads. The session's lines:
 
 .. code-block:: text
