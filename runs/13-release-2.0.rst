@@ -325,8 +325,15 @@ it, and was stopped before it inserted anything; the committed stage applies the
 from the input ports only and keeps 12 ps for the rest. The first routing attempt ended with 0
 violations by the router and 19 by the stage's check of the rerouted nets, which released 5 held
 nets for a second attempt. The check examines each rerouted net in a window of its own and took
-about 40 minutes for 806 nets, against 13 minutes for the 147 nets of rel2's ECO. The second attempt had not finished when this record was
-written, so no final database and no sign-off run exist for the repaired grade.
+about 40 minutes for 806 nets, against 13 minutes for the 147 nets of rel2's ECO. The second attempt rerouted them and again ended with 0
+violations by the router, and the check found 21 (17 end-of-line keep-outs, 3 metal spacings and
+1 end-of-line spacing, on M2 and M3), this time releasing no held net; the first attempt's 19
+were 11 end-of-line keep-outs, 4 corner spacings, 2 metal spacings, 1 end-of-line spacing and 1
+minimum width. The run was stopped during the third attempt, so no final database and no
+sign-off run exist for the repaired grade. The router and the check disagree on these shapes as
+they did in release 1.1's trials (``runs/11-eco-zero-pixels.rst``), and the count of rerouted
+nets, six times rel2's, comes mostly from the 193 buffers of the port hold repair and the held
+nets that cross them.
 
 Release 1.1 after the stop
 --------------------------

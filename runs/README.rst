@@ -311,12 +311,12 @@ something.
      - 11,152
      - 13-release-2.0
    * - dev1125b
-     - release 2.0's ECO stage with ``grade/eco.tcl`` on rel2's routed database; first routing attempt failed the stage's check (19 violations), second attempt not finished
+     - release 2.0's ECO stage with ``grade/eco.tcl`` on rel2's routed database; two routing attempts failed the stage's check (19 and 21 violations), stopped in the third
      - not measured
      - not timed
      - not timed
      - +12.0 (ECO session, FF)
      - 0
-     - 0 by the router, 19 by the stage's check
+     - 0 by the router, 19 and 21 by the stage's check
      - not measured
      - 13-release-2.0

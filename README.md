@@ -153,8 +153,8 @@ report), and `make grade-handoff` wrote the views and their check passed, with t
 400 pins equal to release 1.1's; the grade's LEF is byte for byte release 1.1's. Commit eee8b5a adds a stage of the grade's own to its ECO (`grade/eco.tcl`) that repairs
 the three causes. On run dev1125b the stage moved that clock pin to a leaf 14.4 um away, gave
 the 43 slowest scan-enable loads a buffer of their own and repaired the port paths to 25 ps in
-its own timing, but its routing had not yet passed the stage's check of the rerouted
-nets (19 violations after the first attempt), so no sign-off has judged it
+its own timing, but its routing did not pass the stage's check of the rerouted nets (19
+and 21 violations after two attempts, where the router found none), so no sign-off has judged it
 (`runs/13-release-2.0.rst`). The release run that rebuilds and signs off all three releases in
 one `make signoff` at one commit is still to be made for release 2.0.
 
@@ -220,7 +220,8 @@ with its figure and cause; nothing of releases 1.0 and 1.1 is listed. These poin
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed all 12 steps on commit 8f54e14 in 637
 seconds, and on commits eee8b5a and 4147514 in 1,011 and 1,061 seconds, where it ran at a lower
-priority beside other runs. The commits after 4147514 change only documents and run records.
+priority beside other runs. The commits after 4147514 change only documents, run records and
+the wording of one reason in `signoff/pending`.
 
 ## Using the repository
 
