@@ -218,10 +218,10 @@ with its figure and cause; nothing of releases 1.0 and 1.1 is listed. These poin
   that drops that bit passed the full-range run (`make demo-eco-bench-full` now drops the hold
   register's bit 24 instead).
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed all 12 steps on commit 8f54e14 in 637
-seconds, and on commits eee8b5a and 4147514 in 1,011 and 1,061 seconds, where it ran at a lower
-priority beside other runs. The commits after 4147514 change only documents, run records and
-the wording of one reason in `signoff/pending`.
+CI (`.ci/run` on a clean clone with an empty HOME) passed all 12 steps on commit d827bd0 in 877
+seconds, with the machine otherwise idle. It passed as well on commits 8f54e14, eee8b5a and
+4147514 (637, 1,011 and 1,061 seconds), each at a lower priority beside other runs. The commits
+after d827bd0 change only this paragraph.
 
 ## Using the repository
 
