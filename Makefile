@@ -81,11 +81,12 @@ adopt-stamps:
 
 # A grade's copy of the stage scripts, with its settings after release 1.x's setup.tcl
 ifneq ($(FLOW_DIR),flow)
+GRADE_INSERT = python3 -S scripts/grade_insert.py
 FLOW_SOURCES = $(wildcard flow/lce/*.tcl flow/lce/*.py flow/lib/*.tcl)
 FLOW_COPIES = $(patsubst flow/%,$(FLOW_DIR)/%,$(FLOW_SOURCES)) $(FLOW_SCRIPTS)/report_stages.tcl \
   $(FLOW_SCRIPTS)/report_fanout.tcl
 $(eval $(call stamped,flow_copy,$(FLOW_DIR)/lce/setup.tcl,$(FLOW_SOURCES) scripts/report_stages.tcl \
-  scripts/report_fanout.tcl $(GRADE_SETTINGS) $(GRADE_ECO),GRADE_SETTINGS GRADE_ECO,))
+  scripts/report_fanout.tcl scripts/grade_insert.py $(GRADE_SETTINGS) $(GRADE_REPAIRS),GRADE_SETTINGS GRADE_REPAIRS,))
 $(filter-out $(FLOW_DIR)/lce/setup.tcl,$(FLOW_COPIES)): $(FLOW_DIR)/lce/setup.tcl ;
 $(FLOW_DIR)/lce/setup.tcl:
 	@test -n "$(GRADE_SETTINGS)" || { echo "FLOW_DIR=$(FLOW_DIR) needs GRADE_SETTINGS"; exit 1; }
@@ -94,12 +95,13 @@ $(FLOW_DIR)/lce/setup.tcl:
 	@cp -r flow/lce flow/lib $(FLOW_DIR)/
 	@cp scripts/report_stages.tcl scripts/report_fanout.tcl $(FLOW_SCRIPTS)/
 	@{ echo; echo "# Settings of the grade, copied from $(GRADE_SETTINGS)"; cat $(GRADE_SETTINGS); } >> $@
-	@if [ -n "$(GRADE_ECO)" ]; then \
-	  test "$$(grep -c '^repair_timing -setup ' $(FLOW_DIR)/lce/eco.tcl)" -eq 1 || \
-	    { echo "$(FLOW_DIR)/lce/eco.tcl has no single setup repair line to take $(GRADE_ECO) before"; exit 1; }; \
-	  awk -v file=$(GRADE_ECO) '/^repair_timing -setup /{print "# Repairs of the grade, copied from " file; \
-	    while ((getline line < file) > 0) print line; print ""} {print}' $(FLOW_DIR)/lce/eco.tcl > $(FLOW_DIR)/lce/eco.tcl.new && \
-	  mv $(FLOW_DIR)/lce/eco.tcl.new $(FLOW_DIR)/lce/eco.tcl; \
+	@if [ -n "$(GRADE_REPAIRS)" ]; then \
+	  $(GRADE_INSERT) $(FLOW_DIR)/lce/clock_repair.tcl --anchor '^report_clock_skew .*' --where before \
+	    --stage 'cts_$$mode' --repairs $(GRADE_REPAIRS) && \
+	  $(GRADE_INSERT) $(FLOW_DIR)/lce/route.tcl --anchor '^repair_timing -hold .*' --where after \
+	    --stage route --repairs $(GRADE_REPAIRS) && \
+	  $(GRADE_INSERT) $(FLOW_DIR)/lce/eco.tcl --anchor '^repair_timing -setup .*' --where before \
+	    --stage eco --repairs $(GRADE_REPAIRS); \
 	fi
 	$(call stamp_done,flow_copy)
 endif

@@ -19,11 +19,11 @@ GRADE_BALANCE_LIMIT_PS = 89
 # the grade's count is pinned apart from NUM_THREADS.
 GRADE_THREADS ?= 8
 
-# The grade's ECO stage takes in grade/eco.tcl, which repairs the clock pins, the scan-enable
-# tree and the port hold that sign-off found short on run rel2
-GRADE_ECO_SCRIPT = grade/eco.tcl
+# The grade's clock, route and ECO stages take in grade/repairs.tcl, which repairs the clock pins,
+# the scan-enable tree and the port hold that sign-off found short on run rel2
+GRADE_REPAIRS_SCRIPT = grade/repairs.tcl
 GRADE_ARGS = BUILD_DIR=$(GRADE_BUILD_DIR) NUM_THREADS=$(GRADE_THREADS) FLOW_DIR=$(GRADE_BUILD_DIR)/src/flow \
-  GRADE_ECO=$(GRADE_ECO_SCRIPT) \
+  GRADE_REPAIRS=$(GRADE_REPAIRS_SCRIPT) \
   FLOW_SCRIPTS=$(GRADE_BUILD_DIR)/src/scripts GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) RUN_NAME=$(RUN_NAME)-1125 \
   RTL_FILES="$(ECO_RTL_FILES)" SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) \
   -o $(ECO_SOURCES) -o $(BUILD_DIR)/stamps/eco_src

@@ -155,8 +155,12 @@ the three causes. On run dev1125b the stage moved that clock pin to a leaf 14.4 
 the 43 slowest scan-enable loads a buffer of their own and repaired the port paths to 25 ps in
 its own timing, but its routing did not pass the stage's check of the rerouted nets (19
 and 21 violations after two attempts, where the router found none), so no sign-off has judged it
-(`runs/13-release-2.0.rst`). The release run that rebuilds and signs off all three releases in
-one `make signoff` at one commit is still to be made for release 2.0.
+(`runs/13-release-2.0.rst`). The repairs now live in `grade/repairs.tcl` and run where the full
+router still routes what they change: the clock pin moves in the clock stage before the shift
+hold repair, the scan-enable tree and the port hold (25 ps) are repaired in the route stage
+before detailed routing, and the ECO stage repeats all three with its own limits (75 ps, 20 ps).
+The release run that rebuilds and signs off all three releases in one `make signoff` at one
+commit is still to be made for release 2.0.
 
 ![Layout of release 2.0, coloured by unit](doc/images/lce_1125_layout.png)
 
@@ -168,9 +172,10 @@ stream pins.
 
 ### Open points
 
-`signoff/pending` lists the five items under which release 2.0's sign-off failed in run rel2
-(hold at FF in both modes and its two goals, the clock-pin slew and the scan-enable slew), each
-with its figure and cause; nothing of releases 1.0 and 1.1 is listed. These points stay open:
+`signoff/pending` holds no row. Release 2.0's sign-off failed in run rel2 on five items (hold
+at FF in both modes and its two goals, the clock-pin slew and the scan-enable slew), which
+`grade/repairs.tcl` answers; their rows were taken out for the release run that judges the
+repairs. These points stay open:
 
 - Release 2.0 is not signed off, and no single run has yet rebuilt and signed off all three
   releases: rel2 stopped at release 2.0's failed sign-off, and release 1.1's sign-off, own
@@ -240,7 +245,7 @@ command, which is the project's sign-off. The ASAP7 platform is read in place fr
 | `make demo-eco-bench-full` | the full count range run of release 1.1 on a bench whose hold register drops bit 24, which must fail |
 | `make eco-picture` | draws the cells that release 1.1's ECO added over release 1.0's layout |
 | `make signoff` | rebuilds the three releases to GDS and signs them off: `release-signoff` runs `signoff run signoff/lce.toml`, the own checks, the mutant proof, the random-start bench and the hand-off views of release 1.0, `eco-signoff` runs `signoff run signoff/lce_eco.toml`, the own checks, the full count range (`eco-bench-full`) and the views of release 1.1, and `grade-signoff` builds release 2.0 and runs `signoff run signoff/lce_1125.toml`, its own checks and its path report, after which `grade-handoff` writes its views; with `SIGNOFF_RELEASE=1` each sign-off run records its figures (`--record`) and a second run applies the release bars (`--release`, into `build/signoff/NAME-release`); `make -j3` runs the releases side by side (set `SIGNOFF_JOBS` to a third of the threads), and detailed routes and ECO routes wait for one another on `build/route.lock` |
-| `make grade-synth`, `grade-floorplan`, `grade-place`, `grade-cts`, `grade-route`, `grade-eco`, `grade-final` | release 2.0's flow stages from synthesis of release 1.1's patched RTL, with the stage scripts of release 1.x, `grade/settings.tcl` (888 ps) and, in the ECO stage, the repairs of `grade/eco.tcl`; databases under `build/lce_1125/`, at 8 threads (`GRADE_THREADS`) whatever `NUM_THREADS` is |
+| `make grade-synth`, `grade-floorplan`, `grade-place`, `grade-cts`, `grade-route`, `grade-eco`, `grade-final` | release 2.0's flow stages from synthesis of release 1.1's patched RTL, with the stage scripts of release 1.x, `grade/settings.tcl` (888 ps) and the repairs of `grade/repairs.tcl`, which `scripts/grade_insert.py` writes into the grade's copies of the clock, route and ECO stage scripts; databases under `build/lce_1125/`, at 8 threads (`GRADE_THREADS`) whatever `NUM_THREADS` is |
 | `make grade-paths GRADE_PATH_STAGE=place` (or `cts`, `grt`, `final`) | the worst setup path of each group of the closure plan at SS on that stage's database, then the flavour shares and power at TT with the timer's default activity (`build/lce_1125/reports/paths_STAGE.txt`) |
 | `make grade-checks`, `make grade-handoff`, `make grade-picture` | the own checks of release 2.0 (stage balance at 89 ps), its views and their check against release 1.1's LEF (`GRADE_LEF_REFERENCE`), and its layout picture |
 | `make grade-ci-flow`, `grade-early`, `grade-floorplan-check`, `grade-lock` | release 2.0's CI steps: the flow through global placement with both mode checks, the early sign-off run, the floorplan check and `signoff run signoff/lce_1125.toml --only lock` |
