@@ -384,6 +384,54 @@ The grade's ``lce.lef`` is byte for byte release 1.1's. The views' README names 
 as dirty, because rel2's run with ``--record`` had written the grade's figures into the clone's
 ``runs/signoff.csv``.
 
+Repairs before routing (dev1125c)
+---------------------------------
+
+Commit 866870c moves the grade's repairs to the stages where the full router still routes what
+they change. ``grade/eco.tcl`` became ``grade/repairs.tcl``, and ``scripts/grade_insert.py``
+writes it into three of the grade's copied stage scripts behind a line that names the stage:
+the shift session of ``clock_repair.tcl`` before its hold repair (clock pins only, limit 60 ps
+at SS on placement estimates), ``route.tcl`` after its hold repair on the global routes and
+before they are legalized (scan-enable tree and input-port hold to 25 ps), and ``eco.tcl``
+before its setup repair (all three, 75 ps and 20 ps on the ECO's own extraction). The 60 ps
+limit lies between the slowest register clock pin that the tree gives near a leaf at placement,
+37.7 ps (an SRAM clock pin, on the development build's clock-tree database before this
+commit), and the far reset synchronizer's 80.6 ps there; that pin read 116 ps at TT after routing.
+
+The insert fails unless exactly one line of the copy matches its anchor. Given
+``'^global_route .*'`` on a copy of ``route.tcl`` it stopped with ``grade_insert: 4 lines of
+/tmp/gi/route.tcl match '^global_route .*', not one`` and exit 1.
+
+Run dev1125c ran ``make grade-final`` at 866870c in the development build folder, from the clock
+stage on (the earlier stages' stamps held), at 8 threads, and was stopped in detailed routing
+once the route stage's repairs had run, so that the release run rel3 could take the machine.
+Its lines:
+
+.. code-block:: text
+
+   Repairs of the grade in stage cts_shift: clock_slew_ps 60
+   Clock pin u_reset_sync.stage[0]_reg/CLK at 80.6 ps: from clknet_4_2__leaf_clk_regs to clknet_leaf_189_clk_regs, 14.4 um away
+   Moved 1 register clock pins to a nearer leaf
+   stage=cts_shift ... wns_ps=0 tns_ps=0 setup_ps=4828 hold_ps=7 runtime_s=107
+   stage=cts ... wns_ps=0 tns_ps=0 setup_ps=37 hold_ps=15 stage_spread_ps=20 stage_worst_ps=59 lvt_pct=31.5 rvt_pct=67.6 slvt_pct=0.9 runtime_s=185
+   [INFO RSZ-0032] Inserted 222 hold buffers.
+   Repairs of the grade in stage route: scan_enable 1 port_hold_ps 25
+   Scan enable buffer place5748: slowest load 335.6 ps, BUFx10_ASAP7_75t_L to BUFx12_ASAP7_75t_L
+   Scan enable buffer place5748: slowest load 329.4 ps, BUFx12_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
+   Scan enable buffer place5748: slowest load 324.3 ps, BUFx16f_ASAP7_75t_L to BUFx24_ASAP7_75t_L
+   Sized up 3 steps on the scan-enable tree of 397 buffers
+   Scan enable net net5747: slowest load 321.4 ps, 41 loads to a new buffer at 78.8 41.9 um
+   Gave 1 groups of slow scan-enable loads a buffer of their own
+   [INFO RSZ-0046] Found 132 endpoints with hold violations.
+       final |       0 |     104 |            0 |    +0.0% |  25.024 |   0.000 | u_aligner.st_data[2]_reg/D
+   [INFO RSZ-0032] Inserted 104 hold buffers.
+   Lane stages reported in build/lce_1125/reports/grt_stages.txt, spread 31.7 ps
+
+The clock stage's figures equal rel2's but for six cells and the run time. The shift session
+kept its hold repair at 15 ps, so the moved register is timed on its new leaf before routing,
+where rel2 timed it on the far one. Release 1.x's stamps held at 866870c: on a copy of rel2's
+build folder, ``make -n final eco-final`` printed ``Nothing to be done`` for both.
+
 Stamps of releases 1.0 and 1.1
 ------------------------------
 

@@ -320,3 +320,13 @@ something.
      - 0 by the router, 19 and 21 by the stage's check
      - not measured
      - 13-release-2.0
+   * - dev1125c
+     - release 2.0 from the clock stage with ``grade/repairs.tcl`` at 866870c; stopped in detailed routing after the route stage's repairs (1 clock pin moved, scan-enable tree sized and split, 104 port hold buffers)
+     - 85,839 (clock stage)
+     - 0 (+37, clock stage)
+     - 0
+     - +15 (clock stage)
+     - not reached
+     - not reached
+     - 11,040 (clock stage)
+     - 13-release-2.0
