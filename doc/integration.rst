@@ -825,8 +825,11 @@ Its RTL, registers, ID and pins are release 1.1's, and it is a new implementatio
 a build folder of its own (``build/lce_1125/``). Take its views from ``make grade-handoff``, which
 writes them into ``build/lce_1125/handoff/``. This section gives what changes for the chip. The
 figures of this section come from run rel2 at commit 8f54e14 (``runs/13-release-2.0.rst``), whose
-sign-off of the grade failed on hold, clock-pin slew and scan-enable slew. Release 2.0 is not
-signed off, so treat every figure here as provisional.
+sign-off of the grade failed on hold, clock-pin slew and scan-enable slew. Run dev1125d signed off
+a database with the repairs of ``grade/repairs.tcl`` that the flow did not hand on (its ECO
+failed the stage's routing check), and gave the same power, leakage and IR drop, and sign-off's
+mean register arrivals within 0.3 ps of rel2's; no views were written from it. Release 2.0 is
+not signed off, so treat every figure here as provisional.
 
 Outline, pins and views
 -----------------------

@@ -1,11 +1,13 @@
-Release 2.0, the 1.125 GHz grade (dev1125, cigrade, rel2, dev1125b)
-=====================================================================
+Release 2.0, the 1.125 GHz grade (dev1125, cigrade, rel2, dev1125b to dev1125d, rel3, exp1125)
+===============================================================================================
 
 Release 2.0 is release 1.1's function implemented afresh at an 888 ps core period. This record
 covers the development run of the grade (dev1125), the CI trials of the grade's lane (cigrade),
 the release run (rel2), which was to rebuild and sign off all three releases in one ``make
-signoff`` and stopped when release 2.0's sign-off failed, and the grade's first ECO repair
-(dev1125b).
+signoff`` and stopped when release 2.0's sign-off failed, the grade's first ECO repair
+(dev1125b), the repairs moved to the clock and route stages (dev1125c), the second release run
+(rel3), in which release 2.0's ECO failed its routing check, and two runs on rel3's database of
+release 2.0 that judge what the repairs fixed (dev1125d) and test the router's patches (exp1125).
 
 Synthesis
 ---------
@@ -51,82 +53,99 @@ and ``SDC_SHIFT``, as ``make grade-paths`` sets them.
      - clock tree
      - global route
      - final (rel2)
+     - final (dev1125d)
    * - st_in ports
      - -14.6
      - 43.8
      - 54.0
      - 38.6
      - 65.1
+     - 32.3
    * - pix_in ports
      - 155.6
      - 308.7
      - 219.9
      - 212.0
      - 222.7
+     - 192.2
    * - st_out_tready
      - 19.4
      - 54.0
      - 36.9
      - 46.7
      - 71.2
+     - 68.2
    * - outputs
      - 259.8
      - 270.6
      - 291.5
      - 291.7
      - 286.7
+     - 288.6
    * - parameter broadcast
      - 470.9
      - 555.9
      - 470.9
      - 476.7
      - 487.5
+     - 489.2
    * - lane stages
      - 18.2
      - 40.2
      - 59.2
      - 32.8
      - 82.1
+     - 80.4
    * - SRAM read
      - 261.0
      - 294.7
      - 261.7
      - 238.9
      - 271.3
+     - 273.4
    * - SRAM write
      - 130.9
      - 194.1
      - 177.7
      - 203.1
      - 246.4
+     - 245.5
    * - write-back
      - 36.2
      - 55.8
      - 63.4
      - 61.5
      - 78.8
+     - 79.2
    * - aligner
      - -14.6
      - 43.8
      - 36.9
      - 38.6
      - 65.1
+     - 32.3
    * - fabric
      - 1440.8
      - 1568.7
      - 1553.7
      - 1526.3
      - 1548.2
+     - 1521.5
    * - all
      - -14.6
      - 40.2
      - 36.9
      - 32.8
      - 65.1
+     - 32.3
 
-The final column reads sign-off's SS parasitics in the flow's own session, whose port delays
+The final columns read sign-off's SS parasitics in the flow's own session, whose port delays
 take their reference register from that session; sign-off's own worst setup slack on the same
-database is +79.8 ps, on the same ``st_in_tvalid`` path.
+databases is +79.8 ps (rel2) and +48.0 ps (dev1125d), on the same ``st_in_tvalid`` path. The
+column dev1125d is the database that the section "Sign-off of the grade's last ECO attempt
+(dev1125d)" describes, whose input ports carry the hold buffers of ``grade/repairs.tcl``: the
+``st_in_*`` group lost 32.8 ps of setup to them. The ``pix_in_*`` ports and the fabric, which
+keep more than 190 ps, lost 30.5 and 26.7 ps, and the other groups moved by 3 ps at most.
 
 The worst path of release 1.1 at 888 ps enters on ``st_in_tvalid`` and ends in the aligner's row
 counters, 14.6 ps short, and the ``st_out_tready`` load enable and the lane stages keep less than
@@ -219,6 +238,12 @@ stages. Sign-off's figures on the workload (``+test=workload`` at 888 ps, TT) fo
    * - final (rel2)
      - 31.9
      - 66.6
+     - 1.5
+     - 223.00
+     - 1.200
+   * - final (dev1125d)
+     - 31.9
+     - 66.7
      - 1.5
      - 223.00
      - 1.200
@@ -431,6 +456,139 @@ The clock stage's figures equal rel2's but for six cells and the run time. The s
 kept its hold repair at 15 ps, so the moved register is timed on its new leaf before routing,
 where rel2 timed it on the far one. Release 1.x's stamps held at 866870c: on a copy of rel2's
 build folder, ``make -n final eco-final`` printed ``Nothing to be done`` for both.
+
+Release run rel3
+----------------
+
+Run rel3 is ``make -k -j3 --output-sync=target signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5
+RUN_NAME=rel3`` on a clean clone of commit 866870c in an empty build folder, with the lock folder
+beside the clone from the start, begun at 07:29:47 UTC. ``-k`` lets the other releases go on
+when one fails. Detailed routes and ECO routes waited for one another on ``build/route.lock``:
+release 1.0's route from 07:44 to 08:36, release 2.0's from 08:36 to 09:32, then release 2.0's
+ECO attempts and release 1.1's ECO routes.
+
+Release 1.0 came out byte for byte as before (``5_route.odb`` 886c2b6e..., ``6_final.v``
+84d34106..., as in rel1, rc0, rc2 and rel2). Its sign-off runs ended ``SIGNOFF PASS lce: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` with ``--record``,
+which wrote the same 16 figures into ``runs/signoff.csv``, and ``SIGNOFF PASS lce: 29 passed``
+with ``--release``, with the lock compared in both. Its own checks, the mutant proof, the
+random-start bench and the view check passed.
+
+Release 2.0's clock stage and route stage gave the lines of dev1125c, and the route stage ended
+``stage=route cells=87211 cell_area_um2=11158 ... setup_ps=4 hold_ps=15 stage_spread_ps=32
+stage_worst_ps=33 overflow=0 drc=0 runtime_s=3326``. The ECO stage found far less to do than on
+rel2's database:
+
+.. code-block:: text
+
+   Before the ECO: wns_ps 0 tns_ps 0 setup_ps 32 hold_ps 8
+   Repairs of the grade in stage eco: clock_slew_ps 75 scan_enable 1 port_hold_ps 20
+   Moved 0 register clock pins to a nearer leaf
+   Sized up 0 steps on the scan-enable tree of 398 buffers
+   Gave 0 groups of slow scan-enable loads a buffer of their own
+   [INFO RSZ-0046] Found 6 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% |  14.314 |   0.000 | g_lane[1].u_lane.stage0_raw[15]_reg/SI
+       final |       0 |       6 |            0 |    +0.0% |  20.129 |   0.000 | u_aligner.st_data[6]_reg/D
+   [INFO RSZ-0046] Found 27 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% |   8.210 |   0.000 | u_writeback.u_banks.g_bank[0].g_wide.u_sram_low.u_macro/wd_in[43]
+       final |       0 |      24 |            0 |    +0.0% |  12.015 |   0.000 | g_lane[1].u_lane.trap_class[0].stage0_gain[15]_reg/D
+   The ECO added, resized or removed 30 cells
+   Rerouting 151 nets
+
+Each routing attempt ended with 0 violations by the router, and the stage's check of the rerouted
+nets failed all three:
+
+.. code-block:: text
+
+   Checked 152 rerouted nets: 8 violations ... released 3 held nets for the next attempt
+   Checked 155 rerouted nets: 2 violations ... released 1 held nets for the next attempt
+   Checked 156 rerouted nets: 2 violations ... released 0 held nets for the next attempt
+     Lef58EolKeepOut: net:net5586 net:net7543 at (187.6500, 83.7950) - (187.6680, 83.7950) on Layer M3
+     Min Width: net:net5586 at (187.6680, 83.7940) - (187.6860, 83.8030) on Layer M3
+   The ECO check failed after 3 attempts
+   make: *** [grade.mk:34: grade-final] Error 2
+
+The last two attempts routed both nets themselves and left the same two markers at the same
+place: the end of a ``VIA23`` of ``net7543`` and the ``VIA34`` of ``net5586`` 18 nm beside it on
+M3, which the router passes and ``check_drc`` does not. dev1125b's first attempt had the same
+two markers there (with ``net7539``). So release 2.0 has no final database from rel3, and its
+sign-off run, own checks and views did not run in it.
+
+Sign-off of the grade's last ECO attempt (dev1125d)
+---------------------------------------------------
+
+To learn what the repairs fixed, run dev1125d copied rel3's build folder of release 2.0 into the
+development build folder, took the third attempt's routed database, which failed the ECO's
+check on the two markers above, as the ECO's output, ran the finishing stage at 8 threads and
+then ``signoff run signoff/lce_1125.toml -j 4 --out build/signoff/dev1125d`` at commit 9de6e8e.
+This is not a database that the flow would hand on.
+
+.. code-block:: text
+
+   stage=final cells=87241 cell_area_um2=11160 ... setup_ps=32 hold_ps=8 stage_spread_ps=22 stage_worst_ps=80 fanout_max=10 fanout_over=0 lvt_pct=31.9 rvt_pct=66.7 slvt_pct=1.5 ir_vdd_pct=2.85 ir_vss_pct=2.25 runtime_s=320
+   PASS  electrical   13 of 13 items passed, 497 s
+   FAIL  slack        35 of 36 items passed, 503 s
+           fail hold/shift/FF: -0.00247 ns (at least 0), rst_n to u_reset_sync.stage[0]_reg/D; 1 of 21506 endpoints miss, by 0.00247 ns in all
+   PASS  clocks       13 of 13 items passed, 1444 s
+   PASS  drc          3 of 3 items passed, 1973 s
+   FAIL  goals        3 of 5 items passed, 0 s
+           fail hold_slack_func_FF_ns: 0.008016 (at least 0.01)
+           fail hold_slack_shift_FF_ns: -0.00247 (at least 0.01)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for lce-1125: run once with --record, and commit it
+   SIGNOFF FAIL lce-1125 (not signed off): 26 passed; failed: slack, goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Against rel2, the clock-pin slew is closed (worst 23.0 ps at TT, from 116.2 ps), and so is the
+scan-enable slew (``electrical`` passed). Setup is +48.0 ps at SS (from +79.8 ps), power 106.1
+mW on the workload at TT (60.3 mW of it the SRAM estimate), leakage 1.226 mW, static IR drop
+1.03% and throughput 2.2482 Gpixel/s, as in rel2. Two holds stay short at FF:
+
+- Shift mode, ``rst_n`` to ``u_reset_sync.stage[0]_reg/D``, -2.47 ps (from -12.8 ps). The
+  register now hangs on ``clkbuf_leaf_189_clk_regs``, 14.4 um away, but that leaf's stage, wire
+  and buffer, takes 45.3 ps, and the register's clock arrives at 191.6 ps, 45 ps
+  after the reference register from which sign-off sets the port delays (146.3 ps). The flow's
+  own session, given sign-off's FF parasitics with the fast corner alone, reads +8.56 ps on the
+  same path: its reference register (``g_lane[0].u_lane.gate[0].u_clock_gate.enable_reg``)
+  arrives at 157.3 ps, 11.0 ps after sign-off's, so a repair to 15 ps in the flow's timing leaves
+  about 4 ps in sign-off's, before routing changes the clock. Sign-off's reference register sits
+  behind a lane clock gate; why the flow's session picks a later one was not traced. A like
+  offset in the functional mode, 9.9 ps on rel2, set the port hold margins there
+  (``grade/repairs.tcl``), but the shift session has no port margin of its own.
+- Functional mode, ``u_writeback.u_banks.hold_data[0][43]_reg`` to the write data of
+  ``u_sram_low`` in bank 0, +8.0 ps against the 10 ps goal. The ECO found this pin at 8.2 ps and
+  repaired it to at least 12 ps in its own timing; sign-off reads 4 ps less on the SRAM's pin.
+  Every other endpoint is at 10.6 ps or more, the ``st_in_*`` ports nearest (``st_in_tdata[6]``,
+  which the ECO repaired to 20.1 ps in its own timing).
+
+``make grade-checks`` on the same database, at the same commit, passed every own check:
+
+.. code-block:: text
+
+   check_latency PASS: 26534 pairs admitted while st_out_tready was high, all at 17 cycles (limit 19)
+   check_stage_balance PASS: stage slack spread 21.6 ps (L4 80.4 ps to L10 102.0 ps), limit 89 ps
+   check_fanout PASS: 8522 lane register outputs, worst 10 loads, limit 24
+   check_slvt PASS: SLVT 1.48% of 87241 placed cells, limit 28%
+   check_clock_slew PASS: no SDC sets set_max_transition -clock_path
+   check_fourstate PASS: 10 control outputs known for 1000 clk cycles after reset
+   check_scan PASS: 16 chains, 10468 flops, each shifts with its listed length
+   SS     clk registers     10263     266.7     288.4     311.5      44.8      30.1
+   SS     clk registers    slowest clock edge 30.1 ps at g_lane[0].u_lane.trap_class[1].stage2_decayed[4]_reg/CLK
+
+In the shift mode at FF, sign-off's hold report lists after ``rst_n`` three ``st_in_*`` ports at
+8.0 to 8.9 ps and the SRAM write data at 8.0 ps, all short of the 10 ps goal, which reads only
+the worst; a fix of ``rst_n`` alone would not meet it.
+
+The record check fails in every sign-off run of release 2.0 without ``--record`` until
+``runs/signoff.csv`` holds a row of release 2.0, which a release run writes.
+
+ECO routing without the router's patches (exp1125)
+--------------------------------------------------
+
+Run exp1125 repeated rel3's third routing attempt of release 2.0 with the same inputs (the
+ECO's placed database and the four released nets) and ``detailed_route -clean_patches`` in a
+copy of the grade's ``eco_route.tcl``, at 8 threads, then the stage's check: ``Checked 156
+rerouted nets: 2 violations``, the same two markers at (187.650, 83.795) um. The router's patch
+shapes do not cause them.
 
 Stamps of releases 1.0 and 1.1
 ------------------------------

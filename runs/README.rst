@@ -330,3 +330,33 @@ something.
      - not reached
      - 11,040 (clock stage)
      - 13-release-2.0
+   * - rel3
+     - all three releases from an empty build folder at 866870c; release 1.0 signed off again, release 2.0's ECO failed its routing check after three attempts (2 violations), so release 2.0 was not signed off
+     - 87,211 (2.0, route stage)
+     - 0 (+4, 2.0 route stage)
+     - 0
+     - +8 (2.0 before its ECO, own extraction)
+     - 0
+     - 0 by the router, 8, 2 and 2 by the ECO's check
+     - 11,158 (2.0, route stage)
+     - 13-release-2.0
+   * - dev1125d
+     - sign-off of rel3's release 2.0 with the third ECO attempt's routing (failed its check); SIGNOFF FAIL (slack, goals, record); figures from sign-off
+     - 87,241
+     - 0 (+48.0)
+     - 0
+     - -2.5 (shift, FF)
+     - 0
+     - 0
+     - 11,160
+     - 13-release-2.0
+   * - exp1125
+     - rel3's third ECO routing attempt of release 2.0 again with ``-clean_patches``; the same 2 violations
+     - not measured
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 by the router, 2 by the ECO's check
+     - not measured
+     - 13-release-2.0

@@ -27,33 +27,33 @@ runs with `--release`. rc2 rebuilt release 1.0's routed database and final netli
 as rel1 built them, and release 1.1's as the earlier release run rc1 built them. Release 1.1's own
 checks and views ran on rc2's database at commit b2b8439.
 
-Release 2.0's figures come from run rel2 (`runs/13-release-2.0.rst`): `make -j3 signoff
-SIGNOFF_RELEASE=1` on a clean clone of commit 8f54e14 in an empty build folder, which rebuilt
-releases 1.0 and 1.1 byte for byte and stopped when release 2.0's sign-off run failed. Its own
-checks ran on the same database with `make grade-checks` at that commit. Release 2.0 is not
-signed off: the Met column gives 1.x / 2.0, and the Status section says what is open.
+Release 2.0's figures come from run dev1125d (`runs/13-release-2.0.rst`): the stages that the
+release run rel3 built at commit 866870c, with the third routing attempt of its ECO, which failed
+the stage's own check, finished and signed off by hand at commit 9de6e8e, with its own checks on
+the same database. Release 2.0 is not signed off: the Met column gives 1.x / 2.0, and the Status
+section says what is open.
 
-| Target | Specification | Release 1.0 (rel1) | Release 1.1 (rc2) | Release 2.0 (rel2, not signed off) | Met (1.x / 2.0) |
+| Target | Specification | Release 1.0 (rel1) | Release 1.1 (rc2) | Release 2.0 (dev1125d, not signed off) | Met (1.x / 2.0) |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps; 888 ps for 2.0 | +40.3 ps worst slack (func, SS) | +42.1 ps (func, SS) | +79.8 ps (func, SS, `st_in_tvalid`) | yes / yes |
-| Hold at SS, TT and FF, both modes | 0 ps or more (1.1: 10 ps at FF, for flat timing at the chip); 2.0: 10 ps at FF | +6.3 ps worst (FF, func and shift) | +11.7 ps worst (FF, shift; +11.9 ps func) | +2.2 ps at FF func and -12.8 ps at FF shift (`rst_n`) | yes / no |
+| Core clock, setup at SS with 5% OCV | 941 ps; 888 ps for 2.0 | +40.3 ps worst slack (func, SS) | +42.1 ps (func, SS) | +48.0 ps (func, SS, `st_in_tvalid`) | yes / yes |
+| Hold at SS, TT and FF, both modes | 0 ps or more (1.1: 10 ps at FF, for flat timing at the chip); 2.0: 10 ps at FF | +6.3 ps worst (FF, func and shift) | +11.7 ps worst (FF, shift; +11.9 ps func) | +8.0 ps at FF func (a write-back SRAM's write data) and -2.5 ps at FF shift (`rst_n`) | yes / no |
 | Fabric clock | 4.0 ns, asynchronous | timed, crossings bounded to 0.941 ns | the same, with the zero pixel count's crossing listed | timed, crossings bounded to 0.888 ns | yes / yes |
 | Throughput | 2.1 Gpixel/s or more; 2.0: 2.2 Gpixel/s at 1.125 GHz | 2.1233 Gpixel/s (45,056 pixels in 22,546 cycles, `+test=workload`) | 2.1233 Gpixel/s (45,056 pixels in 22,546 cycles, patched `+test=workload`) | 2.2482 Gpixel/s (the same pixels and cycles at 1.125 GHz) | yes / yes |
 | Latency | 19 cycles at most, identical | 17 cycles for all 26,534 pairs admitted while `st_out_tready` was high (`make check-latency`) | 17 cycles for all 26,534 pairs (`make eco-checks`) | 17 cycles for all 26,534 pairs (`make grade-checks`) | yes / yes |
-| Stage balance | 94 ps; 2.0: 89 ps | 67.0 ps, L3 74.9 ps to L9 141.9 ps (`make check-stage-balance`) | 70.8 ps, L3 71.2 ps to L9 142.0 ps | 21.5 ps, L4 82.1 ps to L10 103.6 ps | yes / yes |
+| Stage balance | 94 ps; 2.0: 89 ps | 67.0 ps, L3 74.9 ps to L9 141.9 ps (`make check-stage-balance`) | 70.8 ps, L3 71.2 ps to L9 142.0 ps | 21.6 ps, L4 80.4 ps to L10 102.0 ps | yes / yes |
 | Lane register fanout | 24 loads | 11 loads (`make check-fanout`) | 11 loads | 10 loads | yes / yes |
-| SLVT share | 28% of cells | 0.28% (`make check-slvt`) | 0.28% of 88,388 cells | 1.49% of 87,135 cells | yes / yes |
-| Clock-pin slew at TT | 60 ps | 32.9 ps (at `scan_lockup_2_1`), 0 of 10,394 pins over | 36.7 ps | 116.2 ps at `u_reset_sync.stage[0]_reg/CLK`, 1 of 10,470 pins over | yes / no |
+| SLVT share | 28% of cells | 0.28% (`make check-slvt`) | 0.28% of 88,388 cells | 1.48% of 87,241 cells | yes / yes |
+| Clock-pin slew at TT | 60 ps | 32.9 ps (at `scan_lockup_2_1`), 0 of 10,394 pins over | 36.7 ps | 23.0 ps worst, 0 pins over (sign-off `clocks` passed) | yes / yes |
 | Clock trees | port registers within 5% or 30 ps of the mean | clk port skew 22.4 ps at SS (mean arrival 269 ps), hclk 3.2 ps (113 ps) | port registers within the limit at every corner (sign-off `clocks` passed) | port registers within the limit at every corner (clk 18.4 ps at SS against 44.4 ps) | yes / yes |
 | Static IR drop | 3% per rail; 2.0: SRAM power 4.24 and 2.65 mW | 0.98% (6.8 mV), SRAM power as specified | 0.98% (6.8 mV) | 1.03% (7.22 mV) | yes / yes |
 | Scan | 16 chains, balanced within one flop | 16 chains of 649 and 650 flops, every chain shifts (`make check-scan`) | 16 chains of 654 and 655 flops, every chain shifts | 16 chains, 10,468 flops, every chain shifts | yes / yes |
-| Slew and capacitance | the library's limits (0.32 ns slew) | passed (sign-off `electrical`) | passed | 20 scan-enable pins over the slew limit at SS, worst 0.345 ns at a lane clock gate's SE pin | yes / no |
+| Slew and capacitance | the library's limits (0.32 ns slew) | passed (sign-off `electrical`) | passed | passed (sign-off `electrical`) | yes / yes |
 | Scan ports buffered | a buffer at every port | 0 ports without one | 0 ports without one | 0 ports without one | yes / yes |
 | Outline | 2.5:1, 54% starting utilization; 2.0: release 1.1's outline, macros and pins | 265.626 x 106.110 um core (2.503:1), 54.0% | unchanged (the ECO keeps the outline and pins) | unchanged (265.626 x 106.110 um core) | yes / yes |
 | Die area | 28,900 to 29,100 um2 | 267.786 x 108.270 um, 28,993 um2 | 28,993 um2 | 28,993 um2 | yes / yes |
-| Cells | about 78,000 synthesized (corrected from 50,000), at most 100,000 placed | 78,470 synthesized, 87,688 placed | 78,005 synthesized, 88,388 placed | 78,005 synthesized, 87,135 placed | yes / yes |
+| Cells | about 78,000 synthesized (corrected from 50,000), at most 100,000 placed | 78,470 synthesized, 87,688 placed | 78,005 synthesized, 88,388 placed | 78,005 synthesized, 87,241 placed | yes / yes |
 | ECO | cells added only, none moved or removed | | 700 cells added, 0 moved, 0 removed, 0 resized, 2,775 nets rerouted by sign-off's count (`nets_rerouted`, `frozen` passed) | none (implemented from synthesis) | yes / - |
-| DRC, LVS, routing | no error beyond a stock block's | clean | clean | clean | yes / yes |
+| DRC, LVS, routing | no error beyond a stock block's | clean | clean | sign-off clean; the ECO's own check found 2 markers on M3 that the router passes (Status) | yes / open |
 | Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100% lines and branches, 100% and 95% of mutants (`ci-function-eco`) | release 1.1's design and bench (`ci-function-eco`) | yes / yes |
 | Power | | 100.7 mW at TT on the workload, 56.9 mW of it SRAM (estimate) | 100.75 mW at TT on the workload, 56.9 mW of it SRAM (estimate) | 106.1 mW at TT on the workload at 888 ps, 60.3 mW of it SRAM (estimate) |  |
 
@@ -81,7 +81,10 @@ proof, the random-start bench and the view check passed. Run rel2 rebuilt it byt
 more at commit 8f54e14, and its sign-off ended `SIGNOFF PASS lce: 27 passed` with `--record`
 and `SIGNOFF PASS lce: 28 passed` with `--release`, with `lock` not applicable (see Open points);
 its own checks, the mutant proof, the random-start bench and the view check passed again
-(`runs/13-release-2.0.rst`).
+(`runs/13-release-2.0.rst`). Run rel3 rebuilt it byte for byte at commit 866870c, and its
+sign-off ended `SIGNOFF PASS lce: 28 passed` with `--record`, which wrote the same figures into
+`runs/signoff.csv`, and `SIGNOFF PASS lce: 29 passed` with `--release`, with the lock compared
+in both; its own checks, the mutant proof, the random-start bench and the view check passed.
 
 The RTL was frozen at commit 1668e70 and is now locked with the bench. Timing figures that touch
 the SRAMs rest on their typical-only views with a 10% derate, and SRAM power is the specified
@@ -137,53 +140,77 @@ its own constraints (`constraints/lce_1125.func.sdc`), settings (`grade/settings
 file (`grade/design.json`) and sign-off configuration (`signoff/lce_1125.toml`, which includes the
 locked `signoff/lce_1125.limits.toml`). It is not signed off.
 
-The release run rel2 (`make -j3 signoff SIGNOFF_RELEASE=1` at commit 8f54e14, from an empty
-build folder) rebuilt releases 1.0 and 1.1 byte for byte and signed off release 1.0 again, and
-release 2.0's sign-off run ended `SIGNOFF FAIL lce-1125 (not signed off): 23 passed; failed:
-slack, clocks, electrical, goals`. Setup passed with +79.8 ps at SS, and so did DRC, LVS,
-routing, equivalence, gate-level simulation, crossings, IR drop and the throughput goal
-(2.2482 Gpixel/s against 2.2). It failed on hold at FF (-12.8 ps from `rst_n` in the shift mode,
-+2.2 ps on the `st_in_*` port registers against the 10 ps goal), on the clock-pin slew of the
-reset synchronizer's first stage (116 ps at TT, 62 um from its clock leaf) and on the slew of
-one scan-enable net at the lanes' clock gates (0.345 ns against 0.32 ns). The run stopped there,
-and `make eco-signoff SIGNOFF_RELEASE=1` then finished release 1.1 in the same folder at the same
-commit. On rel2's database of release 2.0, `make grade-checks` passed every own check
-(latency, stage balance at 89 ps, fanout, SLVT share, four-state, scan and the clock-tree
-report), and `make grade-handoff` wrote the views and their check passed, with the footprint and
-400 pins equal to release 1.1's; the grade's LEF is byte for byte release 1.1's. Commit eee8b5a adds a stage of the grade's own to its ECO (`grade/eco.tcl`) that repairs
-the three causes. On run dev1125b the stage moved that clock pin to a leaf 14.4 um away, gave
-the 43 slowest scan-enable loads a buffer of their own and repaired the port paths to 25 ps in
-its own timing, but its routing did not pass the stage's check of the rerouted nets (19
-and 21 violations after two attempts, where the router found none), so no sign-off has judged it
-(`runs/13-release-2.0.rst`). The repairs now live in `grade/repairs.tcl` and run where the full
-router still routes what they change: the clock pin moves in the clock stage before the shift
-hold repair, the scan-enable tree and the port hold (25 ps) are repaired in the route stage
-before detailed routing, and the ECO stage repeats all three with its own limits (75 ps, 20 ps).
-The release run that rebuilds and signs off all three releases in one `make signoff` at one
-commit is still to be made for release 2.0.
+The first release run, rel2 (commit 8f54e14), rebuilt releases 1.0 and 1.1 byte for byte, and
+release 2.0's sign-off failed on hold at FF (-12.8 ps from `rst_n` in the shift mode, +2.2 ps on
+the `st_in_*` port registers against the 10 ps goal), on the clock-pin slew of the reset
+synchronizer's first stage (116 ps at TT, 62 um from its clock leaf) and on one scan-enable net's
+slew at the lanes' clock gates (0.345 ns against 0.32 ns); setup (+79.8 ps), DRC, LVS, routing,
+equivalence, gate-level simulation, IR drop and the throughput goal passed. Its own checks and
+views passed on that database, and the grade's LEF is byte for byte release 1.1's.
+
+`grade/repairs.tcl` answers the three causes where the full router still routes what it
+changes: the far register's clock pin moves to the nearest leaf in the clock stage, before the
+shift hold repair, the scan-enable tree is sized and split and the input ports are repaired to
+25 ps of hold in the route stage, before detailed routing, and the ECO stage repeats all three
+with its own limits (75 ps, 20 ps). A first try of these repairs in the ECO stage alone
+(dev1125b) rerouted 806 nets and failed the stage's own check of the rerouted nets.
+
+The second release run, rel3 (`make -k -j3 signoff SIGNOFF_RELEASE=1` on a clean clone of commit
+866870c in an empty build folder, with the lock folder beside it), rebuilt release 1.0 byte for
+byte and signed it off again. Release 2.0's ECO there added 30 hold buffers
+and rerouted 151 nets, and each of its three routing attempts ended with no violation by the
+router and a failed check: the last two left the same two markers (an end-of-line keep-out and a
+minimum width on M3 between `net5586` and `net7543`, both rerouted) that the router passes and
+`check_drc` does not, and that a try without the router's patches (exp1125) left as well. So rel3
+made no final database of release 2.0 and did not sign it off.
+
+To see what the repairs fixed, run dev1125d took rel3's database of release 2.0 with the third
+attempt's routing, which the flow would not hand on, through the finishing stage, sign-off and
+the own checks at commit 9de6e8e. Sign-off ended `SIGNOFF FAIL lce-1125 (not signed off): 26
+passed; failed: slack, goals, record`. The clock-pin slew (23.0 ps at TT) and the scan-enable
+slew now pass, and so do DRC, LVS, routing, equivalence, gate-level simulation, crossings, IR
+drop (1.03%), the clock trees and the throughput goal; setup is +48.0 ps at SS, 31.8 ps less than
+rel2's, the cost of the port hold buffers on `st_in_tvalid`. Two holds at FF stay short: -2.47 ps
+from `rst_n` in the shift mode, whose moved register's leaf still clocks it 45 ps after sign-off's
+port reference, while the shift session repaired the port to 15 ps against a reference 11 ps
+later than sign-off's, and +8.0 ps at the write data of a write-back SRAM in the functional mode,
+which the ECO had repaired to 12 ps in its own timing. `record` fails until a release run records
+release 2.0's figures. On the same database `make grade-checks` passed every own check
+(latency 17 cycles, stage balance 21.6 ps, fanout 10, SLVT 1.48%, four-state, 16 chains of 10,468
+flops, and the clock-tree report, whose slowest register edge is now 30.1 ps at SS). No views
+were written from it.
 
 ![Layout of release 2.0, coloured by unit](doc/images/lce_1125_layout.png)
 
-The picture shows the final layout of release 2.0 in run rel2, the database whose sign-off
-failed, drawn by `make grade-picture`. The macros stand where release 1.1 has them. The placer
+The picture shows the layout of release 2.0 that run dev1125d signed off (rel3's stages with the
+third ECO attempt's routing), drawn by `scripts/draw_layout.py` with the command of `make
+grade-picture`; rel2's final layout had the same placement of every unit. The macros stand where release 1.1 has them. The placer
 put lane 1 under the parameter memories and the write-back banks in the north, lane 0 along the
 south, the write-back logic in the east beside its banks and the aligner in the west beside the
 stream pins.
 
 ### Open points
 
-`signoff/pending` holds no row. Release 2.0's sign-off failed in run rel2 on five items (hold
-at FF in both modes and its two goals, the clock-pin slew and the scan-enable slew), which
-`grade/repairs.tcl` answers; their rows were taken out for the release run that judges the
-repairs. These points stay open:
+`signoff/pending` lists the four items under which release 2.0's sign-off fails in run dev1125d
+(hold at FF in the shift mode and the two hold goals, and the record that only a release run of
+release 2.0 writes), each with its figure and cause; nothing of releases 1.0 and 1.1 is listed.
+These points stay open:
 
 - Release 2.0 is not signed off, and no single run has yet rebuilt and signed off all three
-  releases: rel2 stopped at release 2.0's failed sign-off, and release 1.1's sign-off, own
-  checks and views were finished by a second `make` in the same folder at the same commit.
+  releases: rel2 stopped at release 2.0's failed sign-off, and in rel3 release 2.0's ECO failed
+  its routing check, so its sign-off, own checks and views did not run there.
+- Release 2.0's ECO stage cannot hand on a database while the router and the stage's check
+  disagree on the two markers of rel3 between `net5586` and `net7543`; releasing held nets does
+  not help, since both nets are rerouted in the last attempts, and neither does dropping the
+  router's patches (exp1125).
+- Release 2.0 needs a port hold repair in the shift session (the flow's shift reference arrives
+  11.0 ps after sign-off's) and 4 ps more hold at the write-back SRAMs' write data than the ECO's
+  12 ps give (dev1125d). Neither is in the flow yet.
 - In rel2 the `lock` check was not applicable in the sign-off runs of releases 1.0 and 2.0,
-  because the clone had no lock folder beside it when they started. `signoff run CONFIG --only
-  lock` passed afterwards for all three configurations on that checkout, and release 1.1's runs
+  because the clone had no lock folder beside it when they started. In rel3 every sign-off run
   compared the lock.
+- In rel3 release 1.0's ECO routing, which had nothing to route, still waited 53 minutes for the
+  route lock while release 2.0 routed, which lengthens the release run by that much.
 - The project's clock-slew check (`check-clock-slew`) reads the SDC only, for a clock-path limit
   that would hide slow edges. The slew at every clock pin is sign-off's `clocks` check, which
   found the 116 ps pin of release 2.0 that the own checks passed in rel2.
@@ -192,10 +219,11 @@ repairs. These points stay open:
   2.0's netlist is release 1.1's byte for byte. Changing the script would change the synthesis
   input of releases 1.0 and 1.1.
 - `runs/signoff.csv` holds no figures of release 2.0. rel2's run with `--record` wrote those of
-  the failed database into its clone, and they were not taken in, so that the grade's release
-  run records its own.
+  the failed database into its clone, and they were not taken in, and rel3 made no final
+  database of release 2.0, so that the grade's release run records its own.
 - The ECO stage's check of rerouted nets takes each net in a window of its own, about 3 s a net:
-  13 minutes for the 147 nets of rel2's ECO of the grade and about 40 for the 806 of dev1125b.
+  13 minutes for the 147 nets of rel2's ECO of the grade, about 40 for the 806 of dev1125b and
+  11 to 14 for the 152 to 156 of rel3's attempts, beside other runs.
 - The SRAMs have typical-only timing views (a 10% derate stands in at SS and FF), and SRAM power
   is the specified estimate.
 - The one surviving mutant of release 1.0 is settled by the project's own proof
