@@ -514,6 +514,26 @@ M3, which the router passes and ``check_drc`` does not. dev1125b's first attempt
 two markers there (with ``net7539``). So release 2.0 has no final database from rel3, and its
 sign-off run, own checks and views did not run in it.
 
+Release 1.1 came out byte for byte as in rc1, rc2 and rel2:
+
+.. code-block:: text
+
+   3a2263c7921cefbe07b140890e760156  build/lce_eco/synth/1_synth.v     (rc1, rc2, rel2, rel3)
+   d2b301a178ae350c0a058f4b9c0c05dd  build/lce_eco/route/5_route.odb   (rc1, rc2, rel2, rel3)
+   19bfdf1a27c96a43e247617970c7e2d1  build/lce_eco/eco/5_eco.odb       (rc1, rc2, rel2, rel3)
+   3a2263c7921cefbe07b140890e760156  build/lce_1125/synth/1_synth.v    (rel3; release 2.0's, as in rel2)
+
+Its sign-off runs ended ``SIGNOFF PASS lce-eco: 29 passed; not applicable: antenna, rebuilt,
+levels, faults, record`` with ``--record``, which wrote the same figures into
+``runs/signoff.csv`` (setup +42.1 ps, hold +11.7 ps, 700 cells added, 2,775 nets rerouted), and
+``SIGNOFF PASS lce-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`` with
+``--release``, with the lock compared in both. Its own checks passed (latency 17 cycles, stage
+balance 70.8 ps, fanout 11, SLVT 0.28%, four-state, 16 chains of 10,468 flops, the clock-tree
+report and the 18 leaves that the ECO loaded), the full count range passed (``[zero_full]
+8205957.4 ns, cycle 8720465: ZERO_PIXELS 07000000 after frame 131``), and the view check of its
+views passed. The run ended at 12:48:30 UTC with ``make: Target 'signoff' not remade because of
+errors.`` (exit 2), after 5 h 19 min, the grade's views not made.
+
 Sign-off of the grade's last ECO attempt (dev1125d)
 ---------------------------------------------------
 

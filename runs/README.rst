@@ -331,7 +331,7 @@ something.
      - 11,040 (clock stage)
      - 13-release-2.0
    * - rel3
-     - all three releases from an empty build folder at 866870c; release 1.0 signed off again, release 2.0's ECO failed its routing check after three attempts (2 violations), so release 2.0 was not signed off
+     - all three releases from an empty build folder at 866870c; releases 1.0 and 1.1 rebuilt byte for byte and signed off again, with their own checks and views, release 2.0's ECO failed its routing check after three attempts (2 violations), so release 2.0 was not signed off
      - 87,211 (2.0, route stage)
      - 0 (+4, 2.0 route stage)
      - 0

@@ -118,7 +118,10 @@ Run rel2 rebuilt release 1.1's databases byte for byte from an empty build folde
 8f54e14, and a second `make eco-signoff SIGNOFF_RELEASE=1` in the same folder finished it: its
 sign-off ended `SIGNOFF PASS lce-eco: 29 passed` with `--record` and `SIGNOFF PASS lce-eco: 30
 passed` with `--release`, and its own checks, the full count range and the view check passed
-again (`runs/13-release-2.0.rst`).
+again (`runs/13-release-2.0.rst`). Run rel3 rebuilt release 1.1 byte for byte at commit
+866870c, and its sign-off ended `SIGNOFF PASS lce-eco: 29 passed` with `--record` and `SIGNOFF
+PASS lce-eco: 30 passed` with `--release`, with the lock compared in both; its own checks, the
+full count range and the view check passed.
 The trial eco1 had failed sign-off on electrical (the read flag at 54 fF, 0.67 ns of slew on the
 hold bus) and routing (one M2 end-of-line keep-out beside a new flop), which the flow now avoids by
 buffering the ECO's own long nets and rerouting held wires near new cells.
@@ -156,8 +159,8 @@ with its own limits (75 ps, 20 ps). A first try of these repairs in the ECO stag
 (dev1125b) rerouted 806 nets and failed the stage's own check of the rerouted nets.
 
 The second release run, rel3 (`make -k -j3 signoff SIGNOFF_RELEASE=1` on a clean clone of commit
-866870c in an empty build folder, with the lock folder beside it), rebuilt release 1.0 byte for
-byte and signed it off again. Release 2.0's ECO there added 30 hold buffers
+866870c in an empty build folder, with the lock folder beside it), rebuilt releases 1.0 and 1.1
+byte for byte and signed them off again, with their own checks and views, in 5 h 19 min. Release 2.0's ECO there added 30 hold buffers
 and rerouted 151 nets, and each of its three routing attempts ended with no violation by the
 router and a failed check: the last two left the same two markers (an end-of-line keep-out and a
 minimum width on M3 between `net5586` and `net7543`, both rerouted) that the router passes and
@@ -251,10 +254,10 @@ These points stay open:
   that drops that bit passed the full-range run (`make demo-eco-bench-full` now drops the hold
   register's bit 24 instead).
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed all 12 steps on commit d827bd0 in 877
-seconds, with the machine otherwise idle. It passed as well on commits 8f54e14, eee8b5a and
-4147514 (637, 1,011 and 1,061 seconds), each at a lower priority beside other runs. The commits
-after d827bd0 change only this paragraph.
+CI (`.ci/run` on a clean clone with an empty HOME) passed all 12 steps on commit 6247476 in 1,059
+seconds and on commit 866870c in 1,094 seconds, each at a lower priority beside the release run
+rel3; on commit d827bd0, with the machine otherwise idle, it took 877 seconds. The commits after
+6247476 change only documents and run records.
 
 ## Using the repository
 
