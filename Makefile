@@ -168,6 +168,8 @@ $(ROUTE):
 # another hold margin in ps.
 # The check after routing releases any held net that a rerouted wire violates, and the next of
 # up to ECO_ATTEMPTS attempts reroutes it as well.
+# An ECO that changed no cell routes nothing and does not wait for the route lock, which another
+# build's detailed route may hold for an hour.
 ECO_ATTEMPTS ?= 3
 ECO_SPEF ?=
 ECO_HOLD_MARGIN ?=
@@ -178,9 +180,11 @@ $(eval $(call stamped,eco,$(ECO),$(FLOW_DIR)/lce/eco.tcl $(FLOW_DIR)/lce/eco_ext
 $(ECO):
 	$(call run_stage,5_2_extract,$(FLOW_DIR)/lce/eco_extract.tcl)
 	$(call run_stage,5_3_eco,$(FLOW_DIR)/lce/eco.tcl)
-	@for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	@lock="flock $(ROUTE_LOCK)"; \
+	if [ ! -f $(BUILD_DIR)/eco/5_eco_pa.odb ]; then lock=""; echo "Nothing to route, so the route lock is not taken"; fi; \
+	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	  echo "Running 5_4_eco_route, attempt $$attempt"; \
-	  flock $(ROUTE_LOCK) $(OPENROAD) $(FLOW_DIR)/lce/eco_route.tcl > $(LOG_DIR)/5_4_eco_route_$$attempt.log 2>&1 || \
+	  $$lock $(OPENROAD) $(FLOW_DIR)/lce/eco_route.tcl > $(LOG_DIR)/5_4_eco_route_$$attempt.log 2>&1 || \
 	    { tail -30 $(LOG_DIR)/5_4_eco_route_$$attempt.log; exit 1; }; \
 	  if $(OPENROAD) $(FLOW_DIR)/lce/eco_check.tcl > $(LOG_DIR)/5_5_eco_check_$$attempt.log 2>&1; then \
 	    grep -h "^stage=" $(LOG_DIR)/5_5_eco_check_$$attempt.log || true; \

@@ -17,14 +17,36 @@
 #                  the far register of rel2 read 80.6 ps there and 116 ps (TT) after routing
 #   scan_enable    the scan-enable tree is sized and split against the 320 ps limit
 #   port_hold_ps   hold margin for paths from the input ports: sign-off read the st_in_* port
-#                  registers 9.9 ps short of the ECO session's figure on rel2, so the ECO repairs
-#                  to 20 ps (10 ps goal and that offset), and the route stage, which times global
-#                  routes, to 25 ps
+#                  registers 9.9 ps short of the ECO session's figure on rel2 (9.4 ps on
+#                  dev1125d), so the ECO repairs to 20 ps (10 ps goal and that offset). The route
+#                  stage, which times global routes, repaired to 25 ps on rel3, and the ECO then
+#                  read 14.3 ps at worst, so detailed routing takes up to 11 ps: the route stage
+#                  repairs to 36 ps, so that the ECO has no port path to repair. The shift mode
+#                  is repaired only at the clock stage, on placement estimates: rst_n read -2.5 ps
+#                  at sign-off on dev1125d where that stage repaired to 15 ps, so it repairs the
+#                  port paths to 35 ps.
+#   sram_hold_ps   hold margin at the SRAM inputs: sign-off read the write data of a write-back
+#                  SRAM at 8.0 ps on dev1125d where the ECO had repaired it to 12 ps (4 ps), and
+#                  the ECO read 8.2 ps there before its repair where the route stage had repaired
+#                  to 15 ps (about 7 ps to detailed routing). The route stage repairs these pins
+#                  to 28 ps and the ECO to 16 ps.
+# Every other endpoint keeps the stage's own margins (15 ps at the route stage, 12 ps at the ECO).
+# A route-stage margin of 19 ps for all endpoints, which the ECO's 5.6 ps loss at a register on
+# rel3 would call for, took 4,610 hold buffers in a trial on rel3's global-route database with
+# placement estimates, so the ECO keeps the few registers that routing takes below 12 ps.
+# The route stage's margins are set so that the ECO finds nothing to repair at the ports and the
+# SRAMs: on rel3 the ECO's repairs in the write-back SRAM area rerouted a net whose pin access the
+# ECO router and the ECO check judge differently (an end-of-line keep-out on M3), and the check
+# failed all three attempts.
+# The hold repairs of the grade keep every setup path that they lengthen at 40 ps of slack or
+# more: the port hold buffers of rel3 took the worst setup path, st_in_tvalid into the aligner,
+# from +79.8 to +48.0 ps at sign-off.
+set grade_setup_guard_ps 40
 set grade_plan [dict get {
-  cts_shift {clock_slew_ps 60}
+  cts_shift {clock_slew_ps 60 port_hold_ps 35}
   cts_func {}
-  route {scan_enable 1 port_hold_ps 25}
-  eco {clock_slew_ps 75 scan_enable 1 port_hold_ps 20}
+  route {scan_enable 1 port_hold_ps 36 sram_hold_ps 28}
+  eco {clock_slew_ps 75 scan_enable 1 port_hold_ps 20 sram_hold_ps 16}
 } $grade_stage]
 puts "Repairs of the grade in stage $grade_stage: $grade_plan"
 set block [ord::get_db_block]
@@ -192,6 +214,48 @@ if {[dict exists $grade_plan scan_enable]} {
 # stage's own repair takes at its usual margin.
 if {[dict exists $grade_plan port_hold_ps]} {
   set_false_path -hold -from [all_registers]
-  repair_timing -hold -hold_margin [dict get $grade_plan port_hold_ps] -setup_margin 0
+  repair_timing -hold -hold_margin [dict get $grade_plan port_hold_ps] -setup_margin $grade_setup_guard_ps
   unset_path_exceptions -hold -from [all_registers]
 }
+
+# Hold at the SRAM inputs
+# The SRAMs' own hold times come with the 10% derate, and sign-off reads their write data short of
+# the flow's figure (margins above). The paths that end at an SRAM pin are repaired to a margin of
+# their own, with every other endpoint within that margin set aside for the repair.
+if {[dict exists $grade_plan sram_hold_ps]} {
+  set grade_sram_margin [dict get $grade_plan sram_hold_ps]
+  set grade_other_pins {}
+  set grade_other_ports {}
+  set grade_sram_pins 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $grade_sram_margin] {
+    set endpoint [get_property $path endpoint]
+    set name [get_full_name $endpoint]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      lappend grade_other_ports [get_ports $name]
+    } elseif {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+      incr grade_sram_pins
+    } else {
+      lappend grade_other_pins $pin
+    }
+  }
+  puts [format "SRAM input pins under %s ps of hold: %d; other endpoints set aside: %d" \
+    $grade_sram_margin $grade_sram_pins [expr {[llength $grade_other_pins] + [llength $grade_other_ports]}]]
+  if {$grade_sram_pins > 0} {
+    if {[llength $grade_other_pins] > 0} {
+      set_false_path -hold -to $grade_other_pins
+    }
+    if {[llength $grade_other_ports] > 0} {
+      set_false_path -hold -to $grade_other_ports
+    }
+    repair_timing -hold -hold_margin $grade_sram_margin -setup_margin $grade_setup_guard_ps
+    if {[llength $grade_other_pins] > 0} {
+      unset_path_exceptions -hold -to $grade_other_pins
+    }
+    if {[llength $grade_other_ports] > 0} {
+      unset_path_exceptions -hold -to $grade_other_ports
+    }
+  }
+}
+
