@@ -86,7 +86,8 @@ FLOW_SOURCES = $(wildcard flow/lce/*.tcl flow/lce/*.py flow/lib/*.tcl)
 FLOW_COPIES = $(patsubst flow/%,$(FLOW_DIR)/%,$(FLOW_SOURCES)) $(FLOW_SCRIPTS)/report_stages.tcl \
   $(FLOW_SCRIPTS)/report_fanout.tcl
 $(eval $(call stamped,flow_copy,$(FLOW_DIR)/lce/setup.tcl,$(FLOW_SOURCES) scripts/report_stages.tcl \
-  scripts/report_fanout.tcl scripts/grade_insert.py $(GRADE_SETTINGS) $(GRADE_REPAIRS),GRADE_SETTINGS GRADE_REPAIRS,))
+  scripts/report_fanout.tcl scripts/grade_insert.py $(GRADE_SETTINGS) $(GRADE_REPAIRS) $(GRADE_ECO_CONFIRM),\
+  GRADE_SETTINGS GRADE_REPAIRS GRADE_ECO_CONFIRM,))
 $(filter-out $(FLOW_DIR)/lce/setup.tcl,$(FLOW_COPIES)): $(FLOW_DIR)/lce/setup.tcl ;
 $(FLOW_DIR)/lce/setup.tcl:
 	@test -n "$(GRADE_SETTINGS)" || { echo "FLOW_DIR=$(FLOW_DIR) needs GRADE_SETTINGS"; exit 1; }
@@ -102,6 +103,10 @@ $(FLOW_DIR)/lce/setup.tcl:
 	    --stage route --repairs $(GRADE_REPAIRS) && \
 	  $(GRADE_INSERT) $(FLOW_DIR)/lce/eco.tcl --anchor '^repair_timing -setup .*' --where before \
 	    --stage eco --repairs $(GRADE_REPAIRS); \
+	fi
+	@if [ -n "$(GRADE_ECO_CONFIRM)" ]; then \
+	  $(GRADE_INSERT) $(FLOW_DIR)/lce/eco_check.tcl --anchor '^set markers \[lsort -unique \$$markers\]' \
+	    --where after --stage eco_check --repairs $(GRADE_ECO_CONFIRM); \
 	fi
 	$(call stamp_done,flow_copy)
 endif
@@ -200,6 +205,27 @@ ECO_DEMO_ODB ?= $(ROUTE)
 .PHONY: demo-eco-guards
 demo-eco-guards:
 	ECO_DEMO_ODB=$(ECO_DEMO_ODB) $(OPENROAD) tests/eco/demo_guards.tcl
+
+# Show that a grade's ECO check, which confirms each marker in a window of its own, still fails
+# on a short between a rerouted net and another (tests/eco/demo_confirm.tcl spoils a copy of
+# GRADE_DEMO_ODB); run in the grade's sub-make, whose FLOW_DIR holds the check with the insert
+GRADE_DEMO_ODB ?= $(BUILD_DIR)/route/5_route.odb
+GRADE_DEMO_DIR = build/demo_grade_eco_check
+.PHONY: demo-eco-confirm
+demo-eco-confirm: $(FLOW_DIR)/lce/setup.tcl
+	@grep -q '^set grade_confirm_margin' $(FLOW_DIR)/lce/eco_check.tcl || \
+	  { echo "demo-eco-confirm FAIL: $(FLOW_DIR)/lce/eco_check.tcl confirms no markers"; exit 1; }
+	@rm -rf $(GRADE_DEMO_DIR) && mkdir -p $(GRADE_DEMO_DIR)
+	@GRADE_DEMO_ODB=$(GRADE_DEMO_ODB) GRADE_DEMO_DIR=$(GRADE_DEMO_DIR) $(OPENROAD) tests/eco/demo_confirm.tcl \
+	  > $(GRADE_DEMO_DIR)/prepare.log 2>&1 || { tail -20 $(GRADE_DEMO_DIR)/prepare.log; exit 1; }
+	@grep -h "^demo_confirm" $(GRADE_DEMO_DIR)/prepare.log
+	@if BUILD_DIR=$(GRADE_DEMO_DIR) RUN_RECORD=$(GRADE_DEMO_DIR)/runs.txt $(OPENROAD) $(FLOW_DIR)/lce/eco_check.tcl \
+	    > $(GRADE_DEMO_DIR)/check.log 2>&1; then \
+	  echo "demo-eco-confirm FAIL: the check passed a short"; exit 1; fi
+	@grep -q '^Confirmed [1-9][0-9]* of [1-9][0-9]* markers' $(GRADE_DEMO_DIR)/check.log || \
+	  { echo "demo-eco-confirm FAIL: the check failed without a confirmed marker"; tail -20 $(GRADE_DEMO_DIR)/check.log; exit 1; }
+	@grep -h "^Checked\|^Confirmed\|^  \|^Error" $(GRADE_DEMO_DIR)/check.log
+	@echo "demo-eco-confirm PASS: the check failed on the short, confirmed in its own window"
 
 $(eval $(call stamped,final,$(FINAL),$(FLOW_DIR)/lce/finish.tcl $(FLOW_DIR)/lce/gds.py $(FLOW_SCRIPTS)/report_stages.tcl \
   $(FLOW_SCRIPTS)/report_fanout.tcl $(SETUP) $(CONSTRAINTS),$(STAGE_SETTINGS),eco))

@@ -22,13 +22,15 @@ GRADE_THREADS ?= 8
 # The grade's clock, route and ECO stages take in grade/repairs.tcl, which repairs the clock pins,
 # the scan-enable tree and the port hold that sign-off found short on run rel2
 GRADE_REPAIRS_SCRIPT = grade/repairs.tcl
+# and its ECO check confirms each marker in a window of its own (grade/eco_confirm.tcl)
+GRADE_ECO_CONFIRM_SCRIPT = grade/eco_confirm.tcl
 GRADE_ARGS = BUILD_DIR=$(GRADE_BUILD_DIR) NUM_THREADS=$(GRADE_THREADS) FLOW_DIR=$(GRADE_BUILD_DIR)/src/flow \
-  GRADE_REPAIRS=$(GRADE_REPAIRS_SCRIPT) \
+  GRADE_REPAIRS=$(GRADE_REPAIRS_SCRIPT) GRADE_ECO_CONFIRM=$(GRADE_ECO_CONFIRM_SCRIPT) \
   FLOW_SCRIPTS=$(GRADE_BUILD_DIR)/src/scripts GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) RUN_NAME=$(RUN_NAME)-1125 \
   RTL_FILES="$(ECO_RTL_FILES)" SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) \
   -o $(ECO_SOURCES) -o $(BUILD_DIR)/stamps/eco_src
 
-GRADE_STAGES = synth floorplan place cts route eco final ci-flow
+GRADE_STAGES = synth floorplan place cts route eco final ci-flow demo-eco-confirm
 .PHONY: $(addprefix grade-,$(GRADE_STAGES))
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(ECO_SOURCES)
 	$(MAKE) --no-print-directory $(GRADE_ARGS) $*

@@ -610,6 +610,72 @@ copy of the grade's ``eco_route.tcl``, at 8 threads, then the stage's check: ``C
 rerouted nets: 2 violations``, the same two markers at (187.650, 83.795) um. The router's patch
 shapes do not cause them.
 
+Hold after detailed routing on rel3's database (hold1125)
+---------------------------------------------------------
+
+Run hold1125 read rel3's routed database of release 2.0 (``route/5_route.odb``, before the ECO)
+with the ECO's own extraction (``eco/5_route.spef``) in the flow's session at 4 threads, one
+worst hold path per endpoint under 30 ps, in each mode at both corners. This is the timing that
+the ECO repairs from. In the functional mode 2,268 endpoints lie under 30 ps: 27 under 12 ps,
+2,085 from 12 to 20 ps and 156 from 20 to 30 ps. Of the 27, 13 are SRAM input pins of the
+write-back banks (write data and address; the worst, ``wd_in[43]`` of bank 0's low SRAM, at
+8.21 ps) and 14 are registers: the lanes' ``stage0_*`` registers behind the parameter registers
+(10.50 ps at worst), ``u_writeback.head_state[3][61]_reg/SI`` (9.35 ps, the worst register) and
+two output-stage registers. The worst path from an input port is 14.31 ps (``scan_in[0]`` to a
+lane's scan input), where the route stage had repaired the ports to 25 ps. In the shift mode
+``rst_n`` to ``u_reset_sync.stage[0]_reg/D`` reads 8.56 ps (sign-off read -2.47 ps on
+dev1125d).
+
+So detailed routing took up to 11 ps from the port paths, about 7 ps from the SRAM pins and up
+to 5.6 ps from the registers, below the route stage's repair on global routes, and the ECO's 30
+cells answered all three. The ECO's repairs in the write-back area touched ``net5586``, a
+43-load net from ``place5587`` that reaches the ``A2`` pins of 20 ``AO21x1`` cells there. The
+marker of rel3's last two attempts lies between its pin access at ``_095403_/A2`` and the wire of
+``net7543`` to ``_095403_/B`` from ``hold7544``, on M3. In the DEF of the third attempt's
+routing, ``net5586`` ends on M3 in a ``VIA34`` at (187.677, 83.820) um whose M3 enclosure reaches
+down to 83.803 um, and a patch rectangle of the router from 83.794 to 83.803 um abuts it: the
+minimum-width marker covers exactly that patch's 18 x 9 nm rectangle. Whether exp1125's
+``-clean_patches`` left the same patch was not read; its markers were the same. Why the router
+joins the abutting shapes and ``check_drc`` does not was not traced.
+
+Route-stage margins tried on rel3's global-route database (rep1125)
+-------------------------------------------------------------------
+
+Run rep1125 sourced ``grade/repairs.tcl`` with ``grade_stage`` set to ``route`` into a session on
+rel3's ``route/5_1_global.odb`` (functional mode, 4 threads). The database keeps no global routes
+in memory, so the session timed placement estimates, not the route stage's global-route
+estimates; the counts are a guide to the route stage, not its figures. Before the repairs the
+worst hold was 14.46 ps and the worst setup 21.82 ps (``st_in_tvalid`` to
+``u_aligner.st_rows_done[11]_reg/D``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Repairs
+     - Hold buffers
+     - Worst setup after
+   * - a
+     - ports to 36 ps, then SRAM input pins to 28 ps (407 pins under 28 ps), both with
+       ``-setup_margin 0``
+     - 40 and 380
+     - 6.87 ps, ``st_in_tvalid`` to ``u_aligner.outstanding[3]_reg/D``
+   * - b
+     - the same with ``-setup_margin 40``, then every endpoint to 19 ps (5,103 under 19 ps)
+     - 191, 380 and 4,610
+     - 21.82 ps, unchanged
+
+Without the guard the port repair put its buffers on ``st_in_tvalid``'s paths into the aligner,
+the block's worst setup group. With the guard it used more buffers and left setup where it was.
+A margin of 19 ps at every endpoint, which the registers' loss above would call for, costs 4,610
+buffers, 5% of the block's cells, for 14 registers that the ECO otherwise repairs, so it was not
+taken. Commit f8de64d sets the grade's repairs from these figures: the shift session repairs the
+port paths to 35 ps, the route stage the port paths to 36 ps and the SRAM input pins to 28 ps,
+the ECO the SRAM pins to 16 ps, all with 40 ps of setup guard. The ECO is then left with the
+registers under 12 ps (14 on rel3), in the lanes and the output stage, away from the write-back
+SRAMs where rel3's markers were. The same commit lets an ECO that changed no cell run its routing
+session without the route lock, which release 1.0's ECO in rel3 waited 53 min for.
+
 Stamps of releases 1.0 and 1.1
 ------------------------------
 

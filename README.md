@@ -273,10 +273,11 @@ command, which is the project's sign-off. The ASAP7 platform is read in place fr
 | `make eco-src`, `eco-synth`, `eco-function`, `eco-timing`, `eco-final` | release 1.1: the patched copy of the RTL and bench in `build/eco/src/`, its resynthesis, the functional ECO on release 1.0's routed database, the timing ECO and the finishing stage; databases under `build/lce_eco/` |
 | `make adopt-stamps` | stamps the targets that a build folder made before the stamps already holds (see below) |
 | `make demo-eco-guards` | the ECO routing session's guards, each on a bad input spoiled from the routed database (`ECO_DEMO_ODB`) |
+| `make grade-demo-eco-confirm` | the grade's ECO check, which confirms each marker in a window of its own (`grade/eco_confirm.tcl`), on a short added to a copy of the grade's routed database (`GRADE_DEMO_ODB`); passes only when the check fails with the short confirmed |
 | `make demo-eco-bench-full` | the full count range run of release 1.1 on a bench whose hold register drops bit 24, which must fail |
 | `make eco-picture` | draws the cells that release 1.1's ECO added over release 1.0's layout |
 | `make signoff` | rebuilds the three releases to GDS and signs them off: `release-signoff` runs `signoff run signoff/lce.toml`, the own checks, the mutant proof, the random-start bench and the hand-off views of release 1.0, `eco-signoff` runs `signoff run signoff/lce_eco.toml`, the own checks, the full count range (`eco-bench-full`) and the views of release 1.1, and `grade-signoff` builds release 2.0 and runs `signoff run signoff/lce_1125.toml`, its own checks and its path report, after which `grade-handoff` writes its views; with `SIGNOFF_RELEASE=1` each sign-off run records its figures (`--record`) and a second run applies the release bars (`--release`, into `build/signoff/NAME-release`); `make -j3` runs the releases side by side (set `SIGNOFF_JOBS` to a third of the threads), and detailed routes and ECO routes wait for one another on `build/route.lock` |
-| `make grade-synth`, `grade-floorplan`, `grade-place`, `grade-cts`, `grade-route`, `grade-eco`, `grade-final` | release 2.0's flow stages from synthesis of release 1.1's patched RTL, with the stage scripts of release 1.x, `grade/settings.tcl` (888 ps) and the repairs of `grade/repairs.tcl`, which `scripts/grade_insert.py` writes into the grade's copies of the clock, route and ECO stage scripts; databases under `build/lce_1125/`, at 8 threads (`GRADE_THREADS`) whatever `NUM_THREADS` is |
+| `make grade-synth`, `grade-floorplan`, `grade-place`, `grade-cts`, `grade-route`, `grade-eco`, `grade-final` | release 2.0's flow stages from synthesis of release 1.1's patched RTL, with the stage scripts of release 1.x, `grade/settings.tcl` (888 ps) and the repairs of `grade/repairs.tcl`, which `scripts/grade_insert.py` writes into the grade's copies of the clock, route and ECO stage scripts, and the marker confirmation of `grade/eco_confirm.tcl`, which it writes into the grade's copy of the ECO check; databases under `build/lce_1125/`, at 8 threads (`GRADE_THREADS`) whatever `NUM_THREADS` is |
 | `make grade-paths GRADE_PATH_STAGE=place` (or `cts`, `grt`, `final`) | the worst setup path of each group of the closure plan at SS on that stage's database, then the flavour shares and power at TT with the timer's default activity (`build/lce_1125/reports/paths_STAGE.txt`) |
 | `make grade-checks`, `make grade-handoff`, `make grade-picture` | the own checks of release 2.0 (stage balance at 89 ps), its views and their check against release 1.1's LEF (`GRADE_LEF_REFERENCE`), and its layout picture |
 | `make grade-ci-flow`, `grade-early`, `grade-floorplan-check`, `grade-lock` | release 2.0's CI steps: the flow through global placement with both mode checks, the early sign-off run, the floorplan check and `signoff run signoff/lce_1125.toml --only lock` |
