@@ -676,6 +676,51 @@ registers under 12 ps (14 on rel3), in the lanes and the output stage, away from
 SRAMs where rel3's markers were. The same commit lets an ECO that changed no cell run its routing
 session without the route lock, which release 1.0's ECO in rel3 waited 53 min for.
 
+Markers of the ECO check confirmed in their own windows (rec1125)
+-----------------------------------------------------------------
+
+The stage's check (``flow/lce/eco_check.tcl``) runs ``check_drc`` once per rerouted net, over
+the extent of the net's wires and 1 um around, and counts every marker that names a rerouted
+net. Rerun at 4 threads on rel3's third attempt of release 2.0, it reported the same two markers
+at (187.650, 83.795) um, and the reports show where they come from: they appear in the windows of
+``net5420``, ``net5484``, ``net5473`` and ``net5511`` (up to 23.6 x 59.3 um), and not in the
+windows of ``net5586`` (6.6 x 19.7 um) or ``net7543`` (2.2 x 2.2 um), the two nets that they name,
+whose windows hold all their shapes there. A session that read the database alone and ran
+``check_drc`` over a 2 x 2 um box around the spot, or over ``net5586``'s extent, reported nothing
+at all. The spot lies 4 nm above a gcell edge (y = 147 x 0.570 um), and the router reported no
+violation. These markers are the checker's over some windows, not the layout's.
+
+So the grade's copy of the check confirms each marker: it runs ``check_drc`` again over the
+marker's own box and 1 um around and counts the marker only if the same type, nets and box come
+back (``grade/eco_confirm.tcl``, written in after the line that collects the markers, commit
+4d8a25f). A violation of the layout is local and shows in any window that holds its shapes, so
+the check still fails on it. Run rec1125, the grade's check with the insert on rel3's third
+attempt:
+
+.. code-block:: text
+
+   Confirmed 0 of 2 markers in windows of their own
+     not confirmed: Lef58EolKeepOut: net:net5586 net:net7543 at (187.6500, 83.7950) - (187.6680, 83.7950) on Layer M3
+     not confirmed: Min Width: net:net5586 at (187.6680, 83.7940) - (187.6860, 83.8030) on Layer M3
+   Checked 156 rerouted nets: 0 violations
+   stage=eco cells=87241 ... eco_cells=30 eco_nets=151 ... released_nets=4 eco_route_s=310 drc=0 eco_check=156
+
+``make grade-demo-eco-confirm`` (``tests/eco/demo_confirm.tcl``) lays a wire of a new net over
+the first routed wire segment of a copy of the grade's routed database and names both nets as
+rerouted. On rel3's route database the check failed as it should:
+
+.. code-block:: text
+
+   demo_confirm: grade_demo_short on M3 over _000000_ at 82476 50364 82494 50544
+   Confirmed 7 of 7 markers in windows of their own
+   Checked 2 rerouted nets: 7 violations
+     Short: net:_000000_ net:grade_demo_short at (82.4760, 50.3590) - (82.4940, 50.5490) on Layer M3
+   demo-eco-confirm PASS: the check failed on the short, confirmed in its own window
+
+``make demo-eco-confirm`` with release 1.x's scripts fails at once, since their check confirms no
+markers. Release 1.x's check keeps counting every marker; its stamps hold (``make -n final`` and
+``make -n eco-final`` over rel3's build folder at 4d8a25f: nothing to be done).
+
 Stamps of releases 1.0 and 1.1
 ------------------------------
 

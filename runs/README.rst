@@ -360,3 +360,33 @@ something.
      - 0 by the router, 2 by the ECO's check
      - not measured
      - 13-release-2.0
+   * - hold1125
+     - hold at every endpoint under 30 ps on rel3's routed database of release 2.0 with the ECO's extraction (no stage run); 27 endpoints under 12 ps in the functional mode, 13 of them SRAM pins
+     - 87,211
+     - not timed
+     - not timed
+     - +8.2 (func), +8.6 (shift, ``rst_n``)
+     - not run
+     - not run
+     - not measured
+     - 13-release-2.0
+   * - rep1125
+     - the route stage's repairs of ``grade/repairs.tcl`` tried on rel3's global-route database with placement estimates (no stage run); port and SRAM hold with and without a setup guard, and 19 ps at every endpoint (4,610 buffers, not taken)
+     - not measured
+     - 0 (+21.8 guarded, +6.9 unguarded)
+     - 0
+     - +19.0 (all endpoints to 19 ps)
+     - not run
+     - not run
+     - not measured
+     - 13-release-2.0
+   * - rec1125
+     - the grade's ECO check with each marker confirmed in its own window (``grade/eco_confirm.tcl``) on rel3's third ECO attempt of release 2.0; 0 of 2 markers confirmed, check passed
+     - 87,241
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (156 rerouted nets)
+     - 11,160
+     - 13-release-2.0
