@@ -1,5 +1,5 @@
-Release 2.0, the 1.125 GHz grade (dev1125, cigrade, rel2, dev1125b to dev1125d, rel3, exp1125)
-===============================================================================================
+Release 2.0, the 1.125 GHz grade (dev1125 to dev1125e, cigrade, rel2 to rel4, and trials)
+=========================================================================================
 
 Release 2.0 is release 1.1's function implemented afresh at an 888 ps core period. This record
 covers the development run of the grade (dev1125), the CI trials of the grade's lane (cigrade),
@@ -7,7 +7,10 @@ the release run (rel2), which was to rebuild and sign off all three releases in 
 signoff`` and stopped when release 2.0's sign-off failed, the grade's first ECO repair
 (dev1125b), the repairs moved to the clock and route stages (dev1125c), the second release run
 (rel3), in which release 2.0's ECO failed its routing check, and two runs on rel3's database of
-release 2.0 that judge what the repairs fixed (dev1125d) and test the router's patches (exp1125).
+release 2.0 that judge what the repairs fixed (dev1125d) and test the router's patches (exp1125),
+the trials that set the third try's margins (hold1125, rep1125), the ECO check's markers
+(rec1125), the third release run (rel4) and the sign-off of rel4's release 2.0 at the commit that
+drops its pending rows (dev1125e).
 
 Synthesis
 ---------
@@ -720,6 +723,152 @@ rerouted. On rel3's route database the check failed as it should:
 ``make demo-eco-confirm`` with release 1.x's scripts fails at once, since their check confirms no
 markers. Release 1.x's check keeps counting every marker; its stamps hold (``make -n final`` and
 ``make -n eco-final`` over rel3's build folder at 4d8a25f: nothing to be done).
+
+Third release run (rel4)
+------------------------
+
+Run rel4 is ``make -k -j3 --output-sync=target signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5
+RUN_NAME=rel4`` on a clean clone of commit f8de64d in an empty build folder, with the lock folder
+beside it, from 13:21 UTC. The grade's stages, each at 8 threads:
+
+.. code-block:: text
+
+   stage=synth cells=78014 area_um2=14314 flops=10468                   (md5 3a2263c7..., as rel2 and rel3)
+   stage=place cells=78003 ... setup_ps=28 hold_ps=-0 stage_spread_ps=58 slvt_pct=0.5
+   stage=cts_shift cells=85613 ... hold_ps=7
+   stage=cts cells=86096 ... setup_ps=26 hold_ps=15 stage_spread_ps=20 slvt_pct=1.0
+   stage=route cells=87914 ... setup_ps=16 hold_ps=14 stage_spread_ps=32 overflow=0 drc=0 runtime_s=2950
+   stage=eco cells=87929 ... eco_cells=15 eco_nets=77 before_setup_ps=41 before_hold_ps=9 released_nets=2 eco_route_s=152 drc=0 eco_check=79
+   stage=final cells=87929 ... setup_ps=41 hold_ps=12 stage_spread_ps=24 fanout_max=10 slvt_pct=1.6 ir_vdd_pct=2.85 ir_vss_pct=2.25
+
+What the repairs of f8de64d did, from the stage logs:
+
+- Clock stage, shift session: the reset synchronizer's first register moved to
+  ``clknet_leaf_189_clk_regs`` as in rel3 (80.6 ps at placement); the port paths were repaired
+  to 35 ps, from -33.4 ps (143 endpoints, 696 buffers), before the session's own 15 ps repair.
+  Functional setup at the clock stage came out at +26 ps (rel3: +37 ps), on ``st_out_tready``
+  into ``u_aligner.run_ready_reg``: the shift session does not see functional setup, and the
+  route stage's repair to its 60 ps margin took it back.
+- Route stage: the stage's own hold repair (15 ps, 214 buffers), the scan-enable tree sized
+  (``place5748`` BUFx10 to BUFx24) and split (41 loads), the port paths to 36 ps (83 endpoints,
+  86 buffers) and the SRAM input pins to 28 ps (451 pins, 438 buffers).
+- ECO: no port path under 20 ps and no SRAM pin under 16 ps; 15 hold buffers on registers, 77
+  nets rerouted. The first routing attempt failed the check on two corner spacings between
+  rerouted and held nets (``_000561_``/``_001672_`` on M2, ``net372``/``net4641`` on M3); the
+  second attempt, with those two held nets released, passed: ``Checked 79 rerouted nets: 0
+  violations``.
+
+Sign-off of release 2.0 with ``--record`` ended ``SIGNOFF FAIL lce-1125 (not signed off): 26
+passed; failed: slack, goals, record``, and each of the three failures reads ``nothing fails
+under the pending row ... : remove the row``: the four rows that commit f8de64d still carried
+for dev1125d's failures. Every measured item passed: setup +56.9 ps at SS, hold +12.06 ps at FF
+in both modes (lanes' parameter and stage registers, the ECO's 12 ps), clock-pin slew 22.0 ps at
+TT, IR drop 1.03% (7.22 mV), power 106.2 mW at TT on the workload (leakage 1.228 mW, release
+1.1: 1.215 mW), throughput 2.2482 Gpixel/s, DRC with 0 violations in its 60 windows, LVS,
+routing, equivalence and gate-level simulation. The run wrote the grade's 16 figures into the
+clone's ``runs/signoff.csv``. ``make`` then skipped the grade's own checks, path report and
+views, which follow a passing sign-off, and went on with release 1.1.
+
+Release 1.0 rebuilt byte for byte once more (route database ``886c2b6e...``, final netlist
+``84d34106...``, as rel1 to rel3) and ended ``SIGNOFF PASS lce: 28 passed`` with ``--record``
+and ``SIGNOFF PASS lce: 29 passed`` with ``--release``, with its own checks, the mutant proof,
+the random-start bench (55 runs) and the view check passing. Its ECO, with nothing to route, no
+longer waited for the route lock.
+
+Sign-off of rel4's release 2.0 without the pending rows (dev1125e)
+------------------------------------------------------------------
+
+Commit 3279b47 drops the four rows and takes rel4's 16 figures of release 2.0 into
+``runs/signoff.csv``. Run dev1125e is a clone of that commit with rel4's build folder of release
+2.0 copied in (every stage's stamp holds: ``make -n`` reruns none of them), and
+``GRADE_ECO_CONFIRM_SCRIPT=`` on the command line, so that the copy of the stage scripts stays
+rel4's. On rel4's database:
+
+.. code-block:: text
+
+   signoff run signoff/lce_1125.toml -j 6
+   SIGNOFF PASS lce-1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/lce_1125.toml -j 6 --release --out build/signoff/lce-1125-release
+   SIGNOFF PASS lce-1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first run compared the figures with ``runs/signoff.csv`` (``record`` passed). ``make
+grade-checks`` on the same database:
+
+.. code-block:: text
+
+   check_latency PASS: 26534 pairs admitted while st_out_tready was high, all at 17 cycles (limit 19)
+   check_stage_balance PASS: stage slack spread 23.7 ps (L4 80.2 ps to L12 103.9 ps), limit 89 ps
+   check_fanout PASS: 8522 lane register outputs, worst 10 loads, limit 24
+   check_slvt PASS: SLVT 1.63% of 87929 placed cells, limit 28%
+   check_clock_slew PASS: no SDC sets set_max_transition -clock_path
+   check_fourstate PASS: 10 control outputs known for 1000 clk cycles after reset
+   check_scan PASS: 16 chains, 10468 flops, each shifts with its listed length
+   SS     clk registers     10263     267.7     287.7     310.2      42.5      28.7
+   SS     clk registers    slowest clock edge 28.7 ps at g_lane[0].u_lane.trap_class[1].stage2_decayed[4]_reg/CLK
+   SS     clk gates        slowest clock edge 41.7 ps at g_lane[0].u_lane.gate[3].u_clock_gate.u_icg/CLK
+   report_clock_tree PASS: 5 trees reported at SS
+
+The worst setup path of each group at SS with sign-off's parasitics (``make grade-paths
+GRADE_PATH_STAGE=final``), rel3's stages finished as dev1125d against rel4's as dev1125e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - dev1125d, ps
+     - dev1125e (rel4), ps
+     - Worst path of dev1125e
+   * - ``st_in`` ports
+     - 32.3
+     - 40.6
+     - ``st_in_tvalid`` to ``u_aligner.st_rows_done[11]_reg/D``
+   * - ``pix_in`` ports
+     - 192.2
+     - 154.0
+     - ``pix_in_tdata[2]`` to ``buffer_write_pair[2]_reg/D``
+   * - ``st_out_tready``
+     - 68.2
+     - 58.7
+     - to ``st_out_tdata[83]_reg/D``
+   * - outputs
+     - 288.6
+     - 281.9
+     - ``st_out_tdata[66]``
+   * - parameter broadcast
+     - 489.2
+     - 486.4
+     - a parameter SRAM's read data to ``g_lane[0].u_lane.in_param[170]_reg/D``
+   * - lane stages
+     - 80.4
+     - 80.2
+     - ``stage3_corrected[8]`` to ``trap_class[2].stage4_remainder[11]`` in lane 0
+   * - SRAM read
+     - 273.4
+     - 263.6
+     - a write-back SRAM's read data to ``st_out_tdata[94]_reg/D``
+   * - SRAM write
+     - 245.5
+     - 245.5
+     - ``u_writeback.head_count[2]`` to a write-back SRAM's address
+   * - write-back
+     - 79.2
+     - 84.6
+     - ``st_out_tready`` to ``u_writeback.head_write[1]_reg/D``
+   * - fabric
+     - 1521.5
+     - 1516.2
+     - ``haddr[10]`` to ``u_ahb_regs.read_frames_reg/D``
+
+The flavour shares of dev1125e's cells: 31.6% LVT, 66.7% RVT, 1.6% SLVT (``check_slvt``: 1.63%
+of 87,929 placed cells). The pix_in ports lost 38 ps to the shift session's port hold buffers and
+stay far above the others; the st_in ports gained 8 ps, since the port hold buffers now keep
+40 ps of setup on the paths they lengthen.
+
+VIEWS_LINES
+
+This signs off rel4's database of release 2.0 at commit 3279b47, but not in one uninterrupted
+release run: rel4 ran at f8de64d, whose pending rows made its sign-off fail. A release run of all
+three releases at a commit without those rows has not been made.
 
 Stamps of releases 1.0 and 1.1
 ------------------------------

@@ -6,7 +6,9 @@ corrected pixel east to the image chain and writes the updated trap state east t
 Two correction lanes take one pixel each per cycle at 1.0625 GHz, which is 2.125 Gpixel/s. The block
 is flat ASAP7 with nine SRAM macros, an AHB-Lite register slave on its own 250 MHz clock, and full
 scan on 16 chains. Release 2.0 is the same block closed at 1.125 GHz (888 ps) for a 64 frames/s
-mode of the panel, implemented afresh from synthesis; it is not signed off yet (see Status).
+mode of the panel, implemented afresh from synthesis. Its database from release run rel4 passes
+sign-off, its own checks and its view check at commit 3279b47, but no single release run has yet
+signed off all three releases at one commit (see Status).
 
 ![Layout of lce, coloured by unit](doc/images/lce_layout.png)
 
@@ -27,35 +29,34 @@ runs with `--release`. rc2 rebuilt release 1.0's routed database and final netli
 as rel1 built them, and release 1.1's as the earlier release run rc1 built them. Release 1.1's own
 checks and views ran on rc2's database at commit b2b8439.
 
-Release 2.0's figures come from run dev1125d (`runs/13-release-2.0.rst`): the stages that the
-release run rel3 built at commit 866870c, with the third routing attempt of its ECO, which failed
-the stage's own check, finished and signed off by hand at commit 9de6e8e, with its own checks on
-the same database. Release 2.0 is not signed off: the Met column gives 1.x / 2.0, and the Status
-section says what is open.
+Release 2.0's figures come from run dev1125e (`runs/13-release-2.0.rst`): the database that the
+release run rel4 built from synthesis at commit f8de64d, signed off (`--record` compared, then
+`--release`), checked and written out as views at commit 3279b47, which drops the pending rows
+under which rel4's own sign-off of it failed. The Met column gives 1.x / 2.0.
 
-| Target | Specification | Release 1.0 (rel1) | Release 1.1 (rc2) | Release 2.0 (dev1125d, not signed off) | Met (1.x / 2.0) |
+| Target | Specification | Release 1.0 (rel1) | Release 1.1 (rc2) | Release 2.0 (rel4, signed off as dev1125e) | Met (1.x / 2.0) |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps; 888 ps for 2.0 | +40.3 ps worst slack (func, SS) | +42.1 ps (func, SS) | +48.0 ps (func, SS, `st_in_tvalid`) | yes / yes |
-| Hold at SS, TT and FF, both modes | 0 ps or more (1.1: 10 ps at FF, for flat timing at the chip); 2.0: 10 ps at FF | +6.3 ps worst (FF, func and shift) | +11.7 ps worst (FF, shift; +11.9 ps func) | +8.0 ps at FF func (a write-back SRAM's write data) and -2.5 ps at FF shift (`rst_n`) | yes / no |
+| Core clock, setup at SS with 5% OCV | 941 ps; 888 ps for 2.0 | +40.3 ps worst slack (func, SS) | +42.1 ps (func, SS) | +56.9 ps (func, SS; `st_in_tvalid` into the aligner) | yes / yes |
+| Hold at SS, TT and FF, both modes | 0 ps or more (1.1: 10 ps at FF, for flat timing at the chip); 2.0: 10 ps at FF | +6.3 ps worst (FF, func and shift) | +11.7 ps worst (FF, shift; +11.9 ps func) | +12.1 ps worst (FF, func and shift; lane registers that the ECO repaired) | yes / yes |
 | Fabric clock | 4.0 ns, asynchronous | timed, crossings bounded to 0.941 ns | the same, with the zero pixel count's crossing listed | timed, crossings bounded to 0.888 ns | yes / yes |
 | Throughput | 2.1 Gpixel/s or more; 2.0: 2.2 Gpixel/s at 1.125 GHz | 2.1233 Gpixel/s (45,056 pixels in 22,546 cycles, `+test=workload`) | 2.1233 Gpixel/s (45,056 pixels in 22,546 cycles, patched `+test=workload`) | 2.2482 Gpixel/s (the same pixels and cycles at 1.125 GHz) | yes / yes |
 | Latency | 19 cycles at most, identical | 17 cycles for all 26,534 pairs admitted while `st_out_tready` was high (`make check-latency`) | 17 cycles for all 26,534 pairs (`make eco-checks`) | 17 cycles for all 26,534 pairs (`make grade-checks`) | yes / yes |
-| Stage balance | 94 ps; 2.0: 89 ps | 67.0 ps, L3 74.9 ps to L9 141.9 ps (`make check-stage-balance`) | 70.8 ps, L3 71.2 ps to L9 142.0 ps | 21.6 ps, L4 80.4 ps to L10 102.0 ps | yes / yes |
+| Stage balance | 94 ps; 2.0: 89 ps | 67.0 ps, L3 74.9 ps to L9 141.9 ps (`make check-stage-balance`) | 70.8 ps, L3 71.2 ps to L9 142.0 ps | 23.7 ps, L4 80.2 ps to L12 103.9 ps | yes / yes |
 | Lane register fanout | 24 loads | 11 loads (`make check-fanout`) | 11 loads | 10 loads | yes / yes |
-| SLVT share | 28% of cells | 0.28% (`make check-slvt`) | 0.28% of 88,388 cells | 1.48% of 87,241 cells | yes / yes |
-| Clock-pin slew at TT | 60 ps | 32.9 ps (at `scan_lockup_2_1`), 0 of 10,394 pins over | 36.7 ps | 23.0 ps worst, 0 pins over (sign-off `clocks` passed) | yes / yes |
-| Clock trees | port registers within 5% or 30 ps of the mean | clk port skew 22.4 ps at SS (mean arrival 269 ps), hclk 3.2 ps (113 ps) | port registers within the limit at every corner (sign-off `clocks` passed) | port registers within the limit at every corner (clk 18.4 ps at SS against 44.4 ps) | yes / yes |
+| SLVT share | 28% of cells | 0.28% (`make check-slvt`) | 0.28% of 88,388 cells | 1.63% of 87,929 cells | yes / yes |
+| Clock-pin slew at TT | 60 ps | 32.9 ps (at `scan_lockup_2_1`), 0 of 10,394 pins over | 36.7 ps | 22.0 ps worst, 0 pins over (sign-off `clocks` passed) | yes / yes |
+| Clock trees | port registers within 5% or 30 ps of the mean | clk port skew 22.4 ps at SS (mean arrival 269 ps), hclk 3.2 ps (113 ps) | port registers within the limit at every corner (sign-off `clocks` passed) | port registers within the limit at every corner (sign-off `clocks` passed); slowest register edge 28.7 ps at SS | yes / yes |
 | Static IR drop | 3% per rail; 2.0: SRAM power 4.24 and 2.65 mW | 0.98% (6.8 mV), SRAM power as specified | 0.98% (6.8 mV) | 1.03% (7.22 mV) | yes / yes |
 | Scan | 16 chains, balanced within one flop | 16 chains of 649 and 650 flops, every chain shifts (`make check-scan`) | 16 chains of 654 and 655 flops, every chain shifts | 16 chains, 10,468 flops, every chain shifts | yes / yes |
 | Slew and capacitance | the library's limits (0.32 ns slew) | passed (sign-off `electrical`) | passed | passed (sign-off `electrical`) | yes / yes |
 | Scan ports buffered | a buffer at every port | 0 ports without one | 0 ports without one | 0 ports without one | yes / yes |
 | Outline | 2.5:1, 54% starting utilization; 2.0: release 1.1's outline, macros and pins | 265.626 x 106.110 um core (2.503:1), 54.0% | unchanged (the ECO keeps the outline and pins) | unchanged (265.626 x 106.110 um core) | yes / yes |
 | Die area | 28,900 to 29,100 um2 | 267.786 x 108.270 um, 28,993 um2 | 28,993 um2 | 28,993 um2 | yes / yes |
-| Cells | about 78,000 synthesized (corrected from 50,000), at most 100,000 placed | 78,470 synthesized, 87,688 placed | 78,005 synthesized, 88,388 placed | 78,005 synthesized, 87,241 placed | yes / yes |
-| ECO | cells added only, none moved or removed | | 700 cells added, 0 moved, 0 removed, 0 resized, 2,775 nets rerouted by sign-off's count (`nets_rerouted`, `frozen` passed) | none (implemented from synthesis) | yes / - |
-| DRC, LVS, routing | no error beyond a stock block's | clean | clean | sign-off clean; the ECO's own check found 2 markers on M3 that the router passes (Status) | yes / open |
+| Cells | about 78,000 synthesized (corrected from 50,000), at most 100,000 placed | 78,470 synthesized, 87,688 placed | 78,005 synthesized, 88,388 placed | 78,005 synthesized, 87,929 placed | yes / yes |
+| ECO | cells added only, none moved or removed |  | 700 cells added, 0 moved, 0 removed, 0 resized, 2,775 nets rerouted by sign-off's count (`nets_rerouted`, `frozen` passed) | none (implemented from synthesis) | yes / - |
+| DRC, LVS, routing | no error beyond a stock block's | clean | clean | clean (sign-off); the ECO check passed on its second attempt | yes / yes |
 | Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100% lines and branches, 100% and 95% of mutants (`ci-function-eco`) | release 1.1's design and bench (`ci-function-eco`) | yes / yes |
-| Power | | 100.7 mW at TT on the workload, 56.9 mW of it SRAM (estimate) | 100.75 mW at TT on the workload, 56.9 mW of it SRAM (estimate) | 106.1 mW at TT on the workload at 888 ps, 60.3 mW of it SRAM (estimate) |  |
+| Power |  | 100.7 mW at TT on the workload, 56.9 mW of it SRAM (estimate) | 100.75 mW at TT on the workload, 56.9 mW of it SRAM (estimate) | 106.2 mW at TT on the workload at 888 ps, 60.3 mW of it SRAM (estimate); leakage 1.228 mW (1.1: 1.215 mW) |  |
 
 The planned size of 50,000 cells was an early estimate. Two lanes are the setting nearest it, since
 the block grows in whole lanes of about 26,500 cells: 77,527 cells with two lanes in the first
@@ -141,7 +142,8 @@ Release 2.0 is release 1.1's function closed at 1.125 GHz, from synthesis of the
 its own build folder (`build/lce_1125/`), with release 1.1's outline, macro placement and pins,
 its own constraints (`constraints/lce_1125.func.sdc`), settings (`grade/settings.tcl`), design
 file (`grade/design.json`) and sign-off configuration (`signoff/lce_1125.toml`, which includes the
-locked `signoff/lce_1125.limits.toml`). It is not signed off.
+locked `signoff/lce_1125.limits.toml`). Its database from rel4 is signed off at commit 3279b47
+(run dev1125e); what a release run still has to show is at the end of this section.
 
 The first release run, rel2 (commit 8f54e14), rebuilt releases 1.0 and 1.1 byte for byte, and
 release 2.0's sign-off failed on hold at FF (-12.8 ps from `rst_n` in the shift mode, +2.2 ps on
@@ -183,37 +185,78 @@ release 2.0's figures. On the same database `make grade-checks` passed every own
 flops, and the clock-tree report, whose slowest register edge is now 30.1 ps at SS). No views
 were written from it.
 
+Commit f8de64d set the third try's margins from two trials on rel3's databases
+(`runs/13-release-2.0.rst`, hold1125 and rep1125): the clock stage's shift session repairs the
+input-port paths to 35 ps, the route stage the port paths to 36 ps and the SRAM input pins to
+28 ps, and the ECO the SRAM pins to 16 ps, each keeping 40 ps of setup slack on the paths it
+lengthens (without that guard the port repair took the `st_in_tvalid` paths from 21.8 to 6.9 ps
+in the trial). The same commit lets an ECO with nothing to route run without the route lock.
+
+The third release run, rel4 (`make -k -j3 signoff SIGNOFF_RELEASE=1` on a clean clone of commit
+f8de64d in an empty build folder, with the lock folder beside it), built release 2.0 from
+synthesis. The route stage's margins left the ECO no port path and no SRAM pin to repair: it
+added 15 hold buffers on registers and rerouted 77 nets, its first routing attempt failed the
+check on two corner spacings against held nets, and the second, with those nets released,
+passed. Sign-off of release 2.0 with `--record` then ended `SIGNOFF FAIL lce-1125 (not signed
+off): 26 passed; failed: slack, goals, record`, each failure reading `nothing fails under the
+pending row ...: remove the row`: the release commit still listed dev1125d's four failures in
+`signoff/pending`. Every measured item passed: setup +56.9 ps at SS, hold +12.06 ps at FF in
+both modes, clock-pin slew 22.0 ps, IR drop 1.03%, DRC, LVS, routing, equivalence and
+gate-level simulation. `make` then skipped release 2.0's own checks and views, which follow a
+passing sign-off, and finished releases 1.0 and 1.1.
+
+Commit 3279b47 drops the four rows and takes the 16 figures that rel4's `--record` run wrote for
+release 2.0 into `runs/signoff.csv`. Run dev1125e, a clone of that commit with rel4's build
+folder of release 2.0 copied in (no stage reruns), signed that database off: `SIGNOFF PASS
+lce-1125: 29 passed` with the figures compared, and `SIGNOFF PASS lce-1125: 29 passed` with
+`--release`. On the same database `make grade-checks` passed every own check (latency 17 cycles,
+stage balance 23.7 ps against 89 ps, fanout 10, SLVT 1.63%, four-state, 16 chains of 10,468
+flops, the clock-tree report with its slowest register edge at 28.7 ps at SS), and VIEWS_SENTENCE
+
+Commit 4d8a25f makes the grade's ECO check confirm each marker in a window of its own
+(`grade/eco_confirm.tcl`). The two markers that stopped rel3 show in the windows of four large
+rerouted nets and not in those of the two nets that they name, nor in the router's own count;
+confirmed in their own windows, neither comes back (run rec1125), while a short laid over a
+routed wire is confirmed and fails the check (`make grade-demo-eco-confirm`). rel4 ran before
+this commit; its checks of release 2.0's ECO found no such marker in the attempt that passed.
+
+So release 2.0 is closed at 1.125 GHz on rel4's database, and its sign-off, own checks and views
+pass at commit 3279b47. Still open: one uninterrupted `make signoff` on a clean clone of a commit
+without those pending rows, which rebuilds and signs off all three releases. rel4 took RUN_TIME
+for the two sign-off runs of releases 1.0 and 1.1 and the grade's stages; a new run of about the
+same length at the landed commit is the next step.
+
 ![Layout of release 2.0, coloured by unit](doc/images/lce_1125_layout.png)
 
-The picture shows the layout of release 2.0 that run dev1125d signed off (rel3's stages with the
-third ECO attempt's routing), drawn by `scripts/draw_layout.py` with the command of `make
-grade-picture`; rel2's final layout had the same placement of every unit. The macros stand where release 1.1 has them. The placer
+The picture shows the final layout of release 2.0 from rel4, which dev1125e signed off, drawn by
+`make grade-picture` (`scripts/draw_layout.py`); rel2's and dev1125d's final layouts had the same
+placement of every unit. The macros stand where release 1.1 has them. The placer
 put lane 1 under the parameter memories and the write-back banks in the north, lane 0 along the
 south, the write-back logic in the east beside its banks and the aligner in the west beside the
 stream pins.
 
 ### Open points
 
-`signoff/pending` lists the four items under which release 2.0's sign-off fails in run dev1125d
-(hold at FF in the shift mode and the two hold goals, and the record that only a release run of
-release 2.0 writes), each with its figure and cause; nothing of releases 1.0 and 1.1 is listed.
-These points stay open:
+`signoff/pending` lists no item: every sign-off run of the three releases on their current
+databases passes. These points stay open:
 
-- Release 2.0 is not signed off, and no single run has yet rebuilt and signed off all three
-  releases: rel2 stopped at release 2.0's failed sign-off, and in rel3 release 2.0's ECO failed
-  its routing check, so its sign-off, own checks and views did not run there.
-- Release 2.0's ECO stage cannot hand on a database while the router and the stage's check
-  disagree on the two markers of rel3 between `net5586` and `net7543`; releasing held nets does
-  not help, since both nets are rerouted in the last attempts, and neither does dropping the
-  router's patches (exp1125).
-- Release 2.0 needs a port hold repair in the shift session (the flow's shift reference arrives
-  11.0 ps after sign-off's) and 4 ps more hold at the write-back SRAMs' write data than the ECO's
-  12 ps give (dev1125d). Neither is in the flow yet.
+- No single release run has yet rebuilt and signed off all three releases at one commit. rel2
+  stopped at release 2.0's failed sign-off, rel3 made no final database of release 2.0, and rel4
+  built every database that passes now, but its sign-off of release 2.0 failed on the pending
+  rows that its commit (f8de64d) still carried, so release 2.0's sign-off, own checks and views
+  at 3279b47 ran on rel4's database in a second folder (dev1125e). The tag `v2.0` is not set.
+- The grade's ECO check confirms each marker in a window of its own since commit 4d8a25f, after
+  rel4. The release run that is still open is the first to run release 2.0's ECO with it; its
+  stamps make that ECO stage rerun, and its routing attempts may then end otherwise than rel4's
+  (a marker that rel4's check counted and the confirmation drops would let an earlier attempt
+  pass). Why `check_drc` reports markers in some windows and not in others was not traced.
+- The margins of `grade/repairs.tcl` rest on offsets read on rel2, rel3 and dev1125d (sign-off
+  reads ports about 10 ps and SRAM pins 4 ps below the flow's own timing); they are not derived
+  from the timers, and why the flow's reference register for the port delays differs from
+  sign-off's was not traced.
 - In rel2 the `lock` check was not applicable in the sign-off runs of releases 1.0 and 2.0,
-  because the clone had no lock folder beside it when they started. In rel3 every sign-off run
-  compared the lock.
-- In rel3 release 1.0's ECO routing, which had nothing to route, still waited 53 minutes for the
-  route lock while release 2.0 routed, which lengthens the release run by that much.
+  because the clone had no lock folder beside it when they started. In rel3 and rel4 every
+  sign-off run compared the lock.
 - The project's clock-slew check (`check-clock-slew`) reads the SDC only, for a clock-path limit
   that would hide slow edges. The slew at every clock pin is sign-off's `clocks` check, which
   found the 116 ps pin of release 2.0 that the own checks passed in rel2.
@@ -221,12 +264,12 @@ These points stay open:
   -D`, but its ABC script holds no `{D}`, so the mapping is the same at every period, and release
   2.0's netlist is release 1.1's byte for byte. Changing the script would change the synthesis
   input of releases 1.0 and 1.1.
-- `runs/signoff.csv` holds no figures of release 2.0. rel2's run with `--record` wrote those of
-  the failed database into its clone, and they were not taken in, and rel3 made no final
-  database of release 2.0, so that the grade's release run records its own.
-- The ECO stage's check of rerouted nets takes each net in a window of its own, about 3 s a net:
-  13 minutes for the 147 nets of rel2's ECO of the grade, about 40 for the 806 of dev1125b and
-  11 to 14 for the 152 to 156 of rel3's attempts, beside other runs.
+- `runs/signoff.csv` holds release 2.0's figures from rel4's run with `--record`, which failed
+  only on the pending rows; dev1125e's run compared the same database against them.
+- The ECO stage's check of rerouted nets takes each net in a window of its own, about 3 to 5 s a
+  net: 13 minutes for the 147 nets of rel2's ECO of the grade, about 40 for the 806 of dev1125b,
+  11 to 14 for the 152 to 156 of rel3's attempts and about 6 for the 77 and 79 of rel4's, beside
+  other runs.
 - The SRAMs have typical-only timing views (a 10% derate stands in at SS and FF), and SRAM power
   is the specified estimate.
 - The one surviving mutant of release 1.0 is settled by the project's own proof
