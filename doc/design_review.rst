@@ -262,7 +262,8 @@ minimum reset length held.
        ``st_out_tready`` at the east edge.
      - signoff timing (setup/func/SS) of lce-1125 on the ``st_in_*`` and ``st_out_tready``
        paths (+79.8 ps at ``st_in_tvalid`` in run rel2, +48.0 ps in run dev1125d with the port hold
-       buffers of ``grade/repairs.tcl``), with the worst paths by group in
+       buffers of ``grade/repairs.tcl``, +56.9 ps in rel4's database signed off as dev1125e, where
+       those buffers keep 40 ps of setup), with the worst paths by group in
        ``runs/13-release-2.0.rst``
    * - D2
      - The 4.5% of readout cycles that 1.125 GHz leaves was given to ``st_out`` stalls alone.
@@ -281,7 +282,7 @@ minimum reset length held.
      - The limit is set for each release (``STAGE_BALANCE_LIMIT_PS``): 94 ps for releases 1.0 and
        1.1, 89 ps for release 2.0.
      - ``make check-stage-balance`` on the grade's final database at 89 ps (21.5 ps in run rel2, 21.6 ps in
-       run dev1125d),
+       run dev1125d, 23.7 ps on rel4's database in dev1125e),
        and
        ``make demo-stage-balance-grade``, which fails the check at 89 ps and passes it at 94 ps on a case with a 91.7 ps spread
    * - D4
@@ -299,5 +300,6 @@ minimum reset length held.
        The synthesis target reaches no ABC command, because the project's ABC script holds no
        ``{D}``, so the grade's netlist is release 1.1's at either period; this stays open
        (``runs/13-release-2.0.rst``).
-     - content stamps of releases 1.0 and 1.1 unchanged at commits 4147514 and 866870c (``make -n``,
-       recorded in ``runs/13-release-2.0.rst``; release 1.0 rebuilt byte for byte in rel3), signoff ``sdc`` of lce-1125
+     - content stamps of releases 1.0 and 1.1 unchanged at commits 4147514, 866870c, f8de64d and
+       4d8a25f (``make -n``, recorded in ``runs/13-release-2.0.rst``; release 1.0 rebuilt byte for
+       byte in rel3 and rel4), signoff ``sdc`` of lce-1125

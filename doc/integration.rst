@@ -823,13 +823,13 @@ Release 2.0, the 1.125 GHz grade
 Release 2.0 is release 1.1's function closed at 1.125 GHz, for the 64 frames/s mode of the panel.
 Its RTL, registers, ID and pins are release 1.1's, and it is a new implementation from synthesis in
 a build folder of its own (``build/lce_1125/``). Take its views from ``make grade-handoff``, which
-writes them into ``build/lce_1125/handoff/``. This section gives what changes for the chip. The
-figures of this section come from run rel2 at commit 8f54e14 (``runs/13-release-2.0.rst``), whose
-sign-off of the grade failed on hold, clock-pin slew and scan-enable slew. Run dev1125d signed off
-a database with the repairs of ``grade/repairs.tcl`` that the flow did not hand on (its ECO
-failed the stage's routing check), and gave the same power, leakage and IR drop, and sign-off's
-mean register arrivals within 0.3 ps of rel2's; no views were written from it. Release 2.0 is
-not signed off, so treat every figure here as provisional.
+writes them into ``build/lce_1125/handoff/``. This section gives what changes for the chip. Its
+figures come from run dev1125e (``runs/13-release-2.0.rst``): the database that the release run
+rel4 built at commit f8de64d, signed off (``SIGNOFF PASS lce-1125: 29 passed``, and with
+``--release``), checked and written out as views at commit 3279b47. The earlier runs rel2 and
+dev1125d gave the same power and IR drop within 0.1 mW and 0.01 mV. No single release run has
+yet signed off all three releases at one commit (README, Status), so the views of a later release
+run replace these.
 
 Outline, pins and views
 -----------------------
@@ -837,10 +837,9 @@ Outline, pins and views
 The outline, the macro placement and the pin placement are release 1.1's, so the grade drops into
 the same slot. The view check of the grade compares its LEF with release 1.1's and requires the
 same SIZE, ORIGIN and CLASS and the same pins, each with the same layer and shapes
-(``--same-footprint``). On rel2's database ``make grade-handoff`` wrote the grade's views, and
-the check passed: ``footprint: SIZE 267.786 x 108.270, ORIGIN, CLASS and 400 pins compared with
-build/lce_eco/handoff/lce.lef, 0 of them differ``. The grade's ``lce.lef`` is byte for byte
-release 1.1's. The Liberty views, the netlist, the parasitics and the constraint
+(``--same-footprint``). On rel2's database and again on rel4's (dev1125e) ``make grade-handoff``
+wrote the grade's views, and the check passed: ``lce.lef has the footprint and pins of
+build/lce_eco/handoff/lce.lef``. The grade's ``lce.lef`` is byte for byte release 1.1's. The Liberty views, the netlist, the parasitics and the constraint
 files are the grade's own, and they do not mix with release 1.1's, since every cell and every
 clock tree was placed afresh.
 
@@ -935,7 +934,7 @@ Release 1.x at 1.0625 GHz has 5.3% for the 60 frames/s mode and cannot serve the
 Power and IR drop
 -----------------
 
-On the workload at TT with ``clk`` at 888 ps, sign-off gives 106.1 mW, of which 60.3 mW is the
+On the workload at TT with ``clk`` at 888 ps, sign-off gives 106.2 mW, of which 60.3 mW is the
 SRAM estimate at the grade's full-rate SRAM power (4.24 mW for each 256x64 and 2.65 mW for each
 256x32), against 100.75 mW for release 1.1 at 941 ps. The static drop inside the block is 0.99% on
 one rail (6.94 mV, at pixel-buffer bank 1) and 1.03% on the other (7.22 mV, at the clock buffer
@@ -951,6 +950,6 @@ sign-off's figure leaves 1.97% on the worse rail.
 SLVT cells and leakage
 ----------------------
 
-The grade uses SLVT cells on 1.5% of its placed cells (the final stage's count), against 0.28%
-for release 1.x and 28% allowed. Leakage at TT is 1.226 mW against release 1.1's 1.215 mW, 1%
+The grade uses SLVT cells on 1.63% of its 87,929 placed cells (``check_slvt``), against 0.28%
+for release 1.x and 28% allowed. Leakage at TT is 1.228 mW against release 1.1's 1.215 mW, 1%
 more.

@@ -861,10 +861,19 @@ GRADE_PATH_STAGE=final``), rel3's stages finished as dev1125d against rel4's as 
 
 The flavour shares of dev1125e's cells: 31.6% LVT, 66.7% RVT, 1.6% SLVT (``check_slvt``: 1.63%
 of 87,929 placed cells). The pix_in ports lost 38 ps to the shift session's port hold buffers and
-stay far above the others; the st_in ports gained 8 ps, since the port hold buffers now keep
-40 ps of setup on the paths they lengthen.
+stay far above the others. The st_in ports gained 8 ps and sit at 40.6 ps, next to the 40 ps
+that the port hold repair keeps on the paths it lengthens.
 
-VIEWS_LINES
+``make grade-handoff`` wrote the views into ``build/lce_1125/handoff/`` (``README.txt``:
+``Commit: 3279b47... (clean)``), with release 1.1's abstract from rel3 as the footprint reference,
+and their check passed:
+
+.. code-block:: text
+
+   check_views PASS: views agree with each other, with the specification's pin table and with flat timing within 5 ps at SS and FF, and lce.lef has the footprint and pins of build/lce_eco/handoff/lce.lef
+
+The grade's ``lce.lef`` is byte for byte rel3's abstract of release 1.1. ``make grade-picture``
+drew ``doc/images/lce_1125_layout.png`` from the same database.
 
 This signs off rel4's database of release 2.0 at commit 3279b47, but not in one uninterrupted
 release run: rel4 ran at f8de64d, whose pending rows made its sign-off fail. A release run of all

@@ -390,3 +390,23 @@ something.
      - 0 (156 rerouted nets)
      - 11,160
      - 13-release-2.0
+   * - rel4
+     - all three releases from an empty build folder at f8de64d; releases 1.0 and 1.1 rebuilt byte for byte and signed off again with their own checks and views, release 2.0 built through its ECO (15 cells, second attempt passed) and final stage, its sign-off failed only on the four pending rows that the commit still listed
+     - 87,929 (2.0)
+     - 0 (+56.9, 2.0 sign-off)
+     - 0
+     - +12.1 (2.0, FF, both modes)
+     - 0
+     - 0
+     - 11,213 (2.0)
+     - 13-release-2.0
+   * - dev1125e
+     - rel4's release 2.0 at 3279b47 (pending rows dropped, rel4's figures recorded): SIGNOFF PASS lce-1125 (29, and 29 with ``--release``), own checks, views and picture
+     - 87,929
+     - 0 (+56.9)
+     - 0
+     - +12.1 (FF, both modes)
+     - 0
+     - 0
+     - 11,213
+     - 13-release-2.0

@@ -85,7 +85,9 @@ its own checks, the mutant proof, the random-start bench and the view check pass
 (`runs/13-release-2.0.rst`). Run rel3 rebuilt it byte for byte at commit 866870c, and its
 sign-off ended `SIGNOFF PASS lce: 28 passed` with `--record`, which wrote the same figures into
 `runs/signoff.csv`, and `SIGNOFF PASS lce: 29 passed` with `--release`, with the lock compared
-in both; its own checks, the mutant proof, the random-start bench and the view check passed.
+in both; its own checks, the mutant proof, the random-start bench and the view check passed. Run
+rel4 did the same at commit f8de64d (`SIGNOFF PASS lce: 28 passed` and `29 passed`, the lock
+compared, own checks, proof, random-start bench and views passed).
 
 The RTL was frozen at commit 1668e70 and is now locked with the bench. Timing figures that touch
 the SRAMs rest on their typical-only views with a 10% derate, and SRAM power is the specified
@@ -122,7 +124,9 @@ passed` with `--release`, and its own checks, the full count range and the view 
 again (`runs/13-release-2.0.rst`). Run rel3 rebuilt release 1.1 byte for byte at commit
 866870c, and its sign-off ended `SIGNOFF PASS lce-eco: 29 passed` with `--record` and `SIGNOFF
 PASS lce-eco: 30 passed` with `--release`, with the lock compared in both; its own checks, the
-full count range and the view check passed.
+full count range and the view check passed. Run rel4 rebuilt it byte for byte again at commit
+f8de64d (synthesis, route, ECO and final netlist as rel3) with the same two sign-off results, own
+checks, full count range (`ZERO_PIXELS 07000000 after frame 131`) and views.
 The trial eco1 had failed sign-off on electrical (the read flag at 54 fF, 0.67 ns of slew on the
 hold bus) and routing (one M2 end-of-line keep-out beside a new flop), which the flow now avoids by
 buffering the ECO's own long nets and rerouting held wires near new cells.
@@ -211,7 +215,8 @@ folder of release 2.0 copied in (no stage reruns), signed that database off: `SI
 lce-1125: 29 passed` with the figures compared, and `SIGNOFF PASS lce-1125: 29 passed` with
 `--release`. On the same database `make grade-checks` passed every own check (latency 17 cycles,
 stage balance 23.7 ps against 89 ps, fanout 10, SLVT 1.63%, four-state, 16 chains of 10,468
-flops, the clock-tree report with its slowest register edge at 28.7 ps at SS), and VIEWS_SENTENCE
+flops, the clock-tree report with its slowest register edge at 28.7 ps at SS), and `make grade-handoff`
+wrote its views, whose check passed, with an `lce.lef` byte for byte release 1.1's.
 
 Commit 4d8a25f makes the grade's ECO check confirm each marker in a window of its own
 (`grade/eco_confirm.tcl`). The two markers that stopped rel3 show in the windows of four large
@@ -222,9 +227,9 @@ this commit; its checks of release 2.0's ECO found no such marker in the attempt
 
 So release 2.0 is closed at 1.125 GHz on rel4's database, and its sign-off, own checks and views
 pass at commit 3279b47. Still open: one uninterrupted `make signoff` on a clean clone of a commit
-without those pending rows, which rebuilds and signs off all three releases. rel4 took RUN_TIME
-for the two sign-off runs of releases 1.0 and 1.1 and the grade's stages; a new run of about the
-same length at the landed commit is the next step.
+without those pending rows, which rebuilds and signs off all three releases. rel4 ran 4 h 10 min
+(13:21 to 17:31 UTC), 1 h 9 min less than rel3, since release 1.0's ECO no longer waits for the
+route lock; a run of about that length at the landed commit is the next step.
 
 ![Layout of release 2.0, coloured by unit](doc/images/lce_1125_layout.png)
 
@@ -297,10 +302,11 @@ databases passes. These points stay open:
   that drops that bit passed the full-range run (`make demo-eco-bench-full` now drops the hold
   register's bit 24 instead).
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed all 12 steps on commit 6247476 in 1,059
-seconds and on commit 866870c in 1,094 seconds, each at a lower priority beside the release run
-rel3; on commit d827bd0, with the machine otherwise idle, it took 877 seconds. The commits after
-6247476 change only documents and run records.
+CI (`.ci/run` on a clean clone with an empty HOME) passed all 12 steps on commit f8de64d (rel4's
+commit) in 1,170 seconds, on commit 0347cf3 in 994 seconds and on commit 54bb867 in 620 seconds,
+each at a lower priority beside the release run rel4 or its sign-off runs; on commit d827bd0,
+with the machine otherwise idle, it took 877 seconds. The commits after 54bb867 change only
+documents, run records and the grade's layout picture.
 
 ## Using the repository
 
