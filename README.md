@@ -228,8 +228,9 @@ this commit; its checks of release 2.0's ECO found no such marker in the attempt
 So release 2.0 is closed at 1.125 GHz on rel4's database, and its sign-off, own checks and views
 pass at commit 3279b47. Still open: one uninterrupted `make signoff` on a clean clone of a commit
 without those pending rows, which rebuilds and signs off all three releases. rel4 ran 4 h 10 min
-(13:21 to 17:31 UTC), 1 h 9 min less than rel3, since release 1.0's ECO no longer waits for the
-route lock; a run of about that length at the landed commit is the next step.
+(13:21 to 17:31 UTC), 1 h 9 min less than rel3, in part because release 1.0's ECO no longer
+waited 53 min for the route lock; a run of about that length at the landed commit is the next
+step.
 
 ![Layout of release 2.0, coloured by unit](doc/images/lce_1125_layout.png)
 
