@@ -30,11 +30,12 @@ as rel1 built them, and release 1.1's as the earlier release run rc1 built them.
 checks and views ran on rc2's database at commit b2b8439.
 
 Release 2.0's figures come from run dev1125e (`runs/13-release-2.0.rst`): the database that the
-release run rel4 built from synthesis at commit f8de64d, signed off (`--record` compared, then
-`--release`), checked and written out as views at commit 3279b47, which drops the pending rows
+release run rel4 built from synthesis at commit f8de64d, signed off (a run that compared its
+figures with `runs/signoff.csv`, then one with `--release`), checked and written out as views at
+commit 3279b47, which drops the pending rows
 under which rel4's own sign-off of it failed. The Met column gives 1.x / 2.0.
 
-| Target | Specification | Release 1.0 (rel1) | Release 1.1 (rc2) | Release 2.0 (rel4, signed off as dev1125e) | Met (1.x / 2.0) |
+| Target | Specification | Release 1.0 (rel1) | Release 1.1 (rc2) | Release 2.0 (rel4 at f8de64d, signed off at 3279b47 as dev1125e) | Met (1.x / 2.0) |
 |---|---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 941 ps; 888 ps for 2.0 | +40.3 ps worst slack (func, SS) | +42.1 ps (func, SS) | +56.9 ps (func, SS; `st_in_tvalid` into the aligner) | yes / yes |
 | Hold at SS, TT and FF, both modes | 0 ps or more (1.1: 10 ps at FF, for flat timing at the chip); 2.0: 10 ps at FF | +6.3 ps worst (FF, func and shift) | +11.7 ps worst (FF, shift; +11.9 ps func) | +12.1 ps worst (FF, func and shift; lane registers that the ECO repaired) | yes / yes |
