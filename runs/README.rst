@@ -410,3 +410,13 @@ something.
      - 0
      - 11,213
      - 13-release-2.0
+   * - dev1125f
+     - release 2.0's ECO and finishing stages rerun at 0193031 (check with the confirmation) on rel4's route database; 2 of 2 markers of attempt 1 confirmed, attempt 2 passed; ECO database, final netlist and DEF byte for byte rel4's
+     - 87,929
+     - 0 (+41, final stage)
+     - 0
+     - +12 (final stage)
+     - 0
+     - 0 (79 rerouted nets)
+     - 11,213
+     - 13-release-2.0

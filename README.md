@@ -253,10 +253,11 @@ databases passes. These points stay open:
   rows that its commit (f8de64d) still carried, so release 2.0's sign-off, own checks and views
   at 3279b47 ran on rel4's database in a second folder (dev1125e). The tag `v2.0` is not set.
 - The grade's ECO check confirms each marker in a window of its own since commit 4d8a25f, after
-  rel4. The release run that is still open is the first to run release 2.0's ECO with it; its
-  stamps make that ECO stage rerun, and its routing attempts may then end otherwise than rel4's
-  (a marker that rel4's check counted and the confirmation drops would let an earlier attempt
-  pass). Why `check_drc` reports markers in some windows and not in others was not traced.
+  rel4, so the release run that is still open reruns release 2.0's ECO stage. Run dev1125f did
+  that at commit 0193031 on rel4's route database: both markers of the first attempt were
+  confirmed, the second attempt passed, and the ECO database, final netlist and DEF came out byte
+  for byte rel4's. Why `check_drc` reports markers in some windows and not in others was not
+  traced.
 - The margins of `grade/repairs.tcl` rest on offsets read on rel2, rel3 and dev1125d (sign-off
   reads ports about 10 ps and SRAM pins 4 ps below the flow's own timing); they are not derived
   from the timers, and why the flow's reference register for the port delays differs from
