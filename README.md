@@ -225,6 +225,9 @@ rerouted nets and not in those of the two nets that they name, nor in the router
 confirmed in their own windows, neither comes back (run rec1125), while a short laid over a
 routed wire is confirmed and fails the check (`make grade-demo-eco-confirm`). rel4 ran before
 this commit; its checks of release 2.0's ECO found no such marker in the attempt that passed.
+Rerun with the confirmation at commit 0193031 on rel4's route database (dev1125f), the ECO
+confirmed both markers of its first attempt, passed in the second and gave rel4's ECO database,
+final netlist and DEF byte for byte.
 
 So release 2.0 is closed at 1.125 GHz on rel4's database, and its sign-off, own checks and views
 pass at commit 3279b47. Still open: one uninterrupted `make signoff` on a clean clone of a commit
