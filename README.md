@@ -310,9 +310,9 @@ databases passes. These points stay open:
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed all 12 steps on commit f8de64d (rel4's
 commit) in 1,170 seconds, on commit 0347cf3 in 994 seconds and on commit 54bb867 in 620 seconds,
-each at a lower priority beside the release run rel4 or its sign-off runs; on commit d827bd0,
-with the machine otherwise idle, it took 877 seconds. The commits after 54bb867 change only
-documents, run records and the grade's layout picture.
+each at a lower priority beside the release run rel4 or its sign-off runs, and on commit 47eb958,
+with the machine otherwise idle, in 609 seconds. The commits after 47eb958 change only this
+paragraph.
 
 ## Using the repository
 
