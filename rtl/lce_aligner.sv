@@ -61,6 +61,9 @@ module lce_aligner (
   logic        pix_user;
   logic        pix_last;
   logic        pix_taken;
+  logic        pix_start;
+  logic        pix_running;
+  logic        pix_running_next;
   logic        pix_write;
   logic        pix_mismatch;
   logic [10:0] pix_pair;
@@ -74,11 +77,8 @@ module lce_aligner (
   logic        pix_ready_next;
 
   logic [95:0] st_data;
-  logic        st_valid_seen;
   logic        st_user;
   logic        st_last;
-  logic        st_taken;
-  logic        st_waiting;
   logic        admitted;
   logic        st_first;
   logic        st_row_end;
@@ -101,12 +101,12 @@ module lce_aligner (
   logic [9:0]  pairs_banked;
   logic        pair_present_next;
   logic        run_rule;
-  logic        sync_rule;
+  logic        start_waiting;
+  logic        discard_rule;
   logic        st_ready_next;
   logic        run_ready_next;
 
   logic        error_now;
-  logic        start_now;
 
   logic        stage_valid;
   logic [95:0] stage_state;
@@ -159,12 +159,8 @@ module lce_aligner (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      st_valid_seen <= 1'b0;
-      st_taken <= 1'b0;
       admitted <= 1'b0;
     end else begin
-      st_valid_seen <= st_in_tvalid;
-      st_taken <= st_in_tvalid && st_in_tready;
       admitted <= admit_now;
     end
   end
@@ -186,17 +182,18 @@ module lce_aligner (
   assign pix_at_row_end = &pix_pair;
   assign pix_at_frame_end = pix_at_row_end && pix_rows_done == last_row_index;
 
+  // Start the pixel side on its frame start, whichever stream shows its frame start first
+  assign pix_start = state == SYNC && !pix_running && !flush_pending && pix_taken && pix_user;
+  assign pix_running_next = !sync_entry && state_next != IDLE && (pix_running || pix_start);
+
   // Check markers against the positions
-  assign st_waiting = st_valid_seen && st_user && !st_taken;
   assign st_mismatch = admitted && (st_user != st_first || st_last != st_row_end);
-  assign pix_write = pix_taken && state == RUN;
+  assign pix_write = pix_taken && pix_running;
   assign pix_mismatch = pix_write && (pix_user != pix_at_first || pix_last != pix_at_row_end);
   assign error_now = st_mismatch || pix_mismatch;
 
-  // Start the frame on the pixel frame start
-  assign start_now = state == SYNC && !flush_pending && st_waiting && pix_taken && pix_user;
-
-  // Step the state machine
+  // Step the state machine. In SYNC run_ready is raised only for a waiting
+  // state frame start, which the source holds, so it is admitted in that cycle.
   always_comb begin
     state_next = state;
     sync_entry = 1'b0;
@@ -205,7 +202,7 @@ module lce_aligner (
     end else if (enable_rise || (state != IDLE && error_now)) begin
       state_next = SYNC;
       sync_entry = 1'b1;
-    end else if (start_now) begin
+    end else if (state == SYNC && run_ready) begin
       state_next = RUN;
     end
   end
@@ -216,9 +213,11 @@ module lce_aligner (
     if (rst) begin
       state <= IDLE;
       flush_pending <= 1'b0;
+      pix_running <= 1'b0;
     end else begin
       state <= state_next;
       flush_pending <= sync_entry;
+      pix_running <= pix_running_next;
     end
   end
 
@@ -252,7 +251,7 @@ module lce_aligner (
     if (rst) begin
       pix_pair <= '0;
       pix_rows_done <= '0;
-    end else if (start_now) begin
+    end else if (pix_start) begin
       pix_pair <= 11'd1;
       pix_rows_done <= '0;
     end else if (pix_write) begin
@@ -270,7 +269,7 @@ module lce_aligner (
 
   // Write pairs into the buffer
   assign buffer_flush = flush_pending;
-  assign buffer_write_valid = pix_write || start_now;
+  assign buffer_write_valid = pix_write || pix_start;
   assign buffer_write_pair = pix_data;
 
   // Count buffer entries from write to read
@@ -285,11 +284,11 @@ module lce_aligner (
     end
   end
 
-  // Accept pixels while the buffer has room
+  // Accept pixels while the buffer has room, and every beat up to the frame start
   always_comb begin
     case (state_next)
       RUN:     pix_ready_next = buffer_demand < 10'd512;
-      SYNC:    pix_ready_next = 1'b1;
+      SYNC:    pix_ready_next = !pix_running_next || buffer_demand < 10'd512;
       default: pix_ready_next = 1'b0;
     endcase
   end
@@ -344,9 +343,15 @@ module lce_aligner (
   // Stop after a word that will fail its marker check
   assign predicted_mismatch = admit_now && (st_in_tuser != st_at_first || st_in_tlast != st_at_row_end);
 
-  // Raise st_in_tready by the running or the discard rule
+  // Raise st_in_tready by the running or the discard rule. In SYNC a word
+  // without tuser is discarded. While discarded words have no tlast, the next
+  // word cannot be a frame start, so one is discarded each cycle. The word after
+  // a row end, a gap or the entry is inspected with tready low first, and a
+  // frame start waits until the pixel side has written its frame start and the
+  // running rule admits it.
   assign run_rule = credit_ok && pair_present_next && !predicted_mismatch;
-  assign sync_rule = st_in_tvalid && !st_in_tuser && !st_in_tready;
+  assign start_waiting = st_in_tvalid && st_in_tuser && !st_in_tready;
+  assign discard_rule = st_in_tvalid && !st_in_tuser && (!st_in_tready || !st_in_tlast);
 
   always_comb begin
     st_ready_next = 1'b0;
@@ -357,7 +362,10 @@ module lce_aligner (
         run_ready_next = run_rule;
       end
       SYNC: begin
-        st_ready_next = sync_rule && !sync_entry;
+        if (!sync_entry) begin
+          st_ready_next = start_waiting ? run_rule && pix_running_next : discard_rule;
+          run_ready_next = start_waiting && run_rule && pix_running_next;
+        end
       end
       default: begin
       end
@@ -374,13 +382,11 @@ module lce_aligner (
     end
   end
 
-  // Signal a marker mismatch
+  // Signal a marker mismatch. The flop has no reset, so a mismatch found in
+  // the cycle before a core reset still reaches FRAME_ERROR. It reads zero one
+  // edge into any reset, since the accept flags that feed the check are reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      frame_error <= 1'b0;
-    end else begin
-      frame_error <= error_now;
-    end
+    frame_error <= error_now;
   end
 
   // Read the pixel pair and the parameters of the admitted word

@@ -112,7 +112,6 @@ module lce_cdc_bridge (
   // Carry events as toggles
   lce_event_sync u_frame_error_sync (
     .source_clk        (clk),
-    .source_rst        (rst_core),
     .source_clear      (both_rst),
     .source_pulse      (frame_error),
     .destination_clk   (hclk),
@@ -121,7 +120,6 @@ module lce_cdc_bridge (
 
   lce_event_sync u_frame_done_sync (
     .source_clk        (clk),
-    .source_rst        (rst_core),
     .source_clear      (both_rst),
     .source_pulse      (frame_done),
     .destination_clk   (hclk),

@@ -2,7 +2,6 @@
 
 module lce_event_sync (
   input  logic source_clk,
-  input  logic source_rst,
   input  logic source_clear,
   input  logic source_pulse,
   input  logic destination_clk,
@@ -19,7 +18,9 @@ module lce_event_sync (
   // Flip the toggle only once the destination has seen the last flip,
   // because two flips inside the synchronizer delay could cancel. A second
   // event waits as pending, and any more before it is sent merge with it.
-  assign send = ~source_rst & (pending | source_pulse) & (returned == toggle);
+  // A pulse in the first cycle of a source reset is sent, since its cause
+  // was accepted before the reset.
+  assign send = (pending | source_pulse) & (returned == toggle);
 
   // Keep the toggle through a reset of one domain alone
   always_ff @(posedge source_clk) begin
@@ -30,9 +31,9 @@ module lce_event_sync (
     end
   end
 
-  // Hold an unsent event
+  // Hold an unsent event through a reset of one domain alone, as the toggle
   always_ff @(posedge source_clk) begin
-    if (source_rst) begin
+    if (source_clear) begin
       pending <= 1'b0;
     end else begin
       pending <= (pending | source_pulse) & ~send;
