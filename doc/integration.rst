@@ -531,9 +531,10 @@ ps input budget like any other input. Through the credit rule of *Lag correction
 specification* (Admission), the same pin also reaches the ``st_in_tready`` flop, so ``st_in_tready``
 follows ``st_out_tready`` one cycle later. The block admits a state word at an edge only while at
 most L + 1 = 18 pairs are accepted on ``st_in`` and not yet accepted on ``st_out`` after the edge
-before, so no more than 19 are ever outstanding. While ``st_out_tready`` stays high, exactly 18 are
-outstanding and admission goes on every cycle. A stall of k cycles on ``st_out`` stops admission and
-costs exactly k cycles of it.
+before, so no more than 19 are ever outstanding. While ``st_out_tready`` stays high, at most 18 are
+outstanding, and an offered state word is admitted in every cycle in which its pair is present in
+the pixel buffer. A stall of k cycles on ``st_out`` stops admission and costs exactly k cycles of
+it.
 
 The memory fabric must therefore accept ``st_out`` words without waiting for the block to accept a
 further word on ``st_in``, or the two streams deadlock. The memory writer must restart its frame
@@ -542,8 +543,9 @@ ENABLE change or a core reset does not end with a full row.
 
 The panel needs 2.013 Gpixel/s during readout and the block takes 2.125 Gpixel/s. Stalls on
 ``st_out``, gaps on the input streams and admission pauses may therefore take at most 5.3% of the
-readout cycles together. The pixel buffer holds 512 pairs, so ``pix_in`` may run up to 512 pairs
-ahead of ``st_in`` before ``pix_in_tready`` falls.
+readout cycles together. The pixel buffer holds 512 pairs. In the aligner's RUN state,
+``pix_in_tready`` stays high while at most 509 pairs accepted on ``pix_in`` wait for their state
+words, and it falls before more than 512 wait.
 
 
 Registers and software sequence

@@ -549,10 +549,14 @@ Resets at the ports
      - No transfer is taken
    * - First cycle after ``rst_n`` rises
      - Nothing is accepted until software sets ENABLE
-     - CTRL writes get ERROR until STATUS.CORE_RESET reads 0
+     - CTRL writes, WINDOW and PARAM accesses get ERROR until STATUS.CORE_RESET reads 0, and are
+       then answered as at any other time, because the core side of the bridge has already left
+       reset. A WINDOW or PARAM access whose address phase lies in the data phase of the last read
+       of 1 may already get OKAY.
    * - First cycle after ``hresetn`` rises
      - Nothing is accepted until software sets ENABLE
-     - The transfer is taken
+     - The transfer is taken and answered as at any other time, PARAM included, because the core
+       side of the bridge leaves reset before the access reaches it.
 
 Each reset must stay asserted for at least 8 ``hclk`` cycles (32 ns), alone or with the other.
 
@@ -606,7 +610,9 @@ Requests that meet
    * - STATUS write of 1 to FRAME_ERROR and a new FRAME_ERROR event in the same cycle
      - The event wins, so FRAME_ERROR stays 1.
    * - STATUS or FRAMES read while an event crosses to ``hclk``, or ZERO_PIXELS in release 1.1
-     - The order is free. The read returns the value from before or after the event.
+     - The order is free. The read returns the value from before or after the event. The delays
+       under Resets in *Lag correction engine specification* give the edges between the event and
+       the first read of the new value.
    * - FRAMES and ZERO_PIXELS read one after the other while a frame ends, release 1.1
      - Each read returns its register's value in its data phase, so the two can belong to
        different frames. They belong to the same frame when FRAME equals bits 6:0 of the FRAMES

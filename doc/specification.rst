@@ -337,14 +337,16 @@ at the next state position will be in its pixel-buffer bank at the next edge, an
 holding register does not count. ``mismatch_now`` stops admission after a word that fails its marker
 check.
 
-While ``st_out_tready`` stays high, a pair admitted at E0 is accepted on ``st_out`` at E18, so
-exactly 18 pairs are outstanding after every edge and admission goes on every cycle. A pair admitted
-with at most 18 pairs ahead of it finds all of them accepted by its own E17, loads the output
-register then, and leaves at exactly L. When ``st_out`` stalls for k cycles, O reaches 19 and
-admission stops. It resumes one edge after acceptance does, so with saturated inputs the stall costs
-exactly k cycles of admission. Only pairs already in flight at the stall wait in the queue, so the
-queue never holds more than 19 pairs, and an assertion checks this. BUSY is reported while O is not
-0.
+While ``st_out_tready`` stays high, a pair admitted at E0 is accepted on ``st_out`` at E18, so at
+most 18 pairs are outstanding after any edge, and a state word is admitted in every cycle in which
+it is offered and its pair is present. A pair written late (*Lag correction engine interface*,
+Requests that meet) can delay one admission by a cycle, and at most 17 pairs are then outstanding
+for the next 18 edges. A pair admitted with at most 18 pairs ahead of it finds all of them accepted
+by its own E17, loads the output register then, and leaves at exactly L. When ``st_out`` stalls for
+k cycles, O reaches 19 and admission stops. It resumes one edge after acceptance does, so with
+saturated inputs the stall costs exactly k cycles of admission. Only pairs already in flight at the
+stall wait in the queue, so the queue never holds more than 19 pairs, and an assertion checks this.
+BUSY is reported while O is not 0.
 
 
 Buffers
@@ -433,12 +435,13 @@ Frame errors
 
 In RUN every beat accepted on either input stream is checked against that stream's own position.
 ``tuser`` must equal first and ``tlast`` must equal row_end. A mismatch sets FRAME_ERROR, empties
-the pixel buffer and sends the aligner to SYNC, so the next frame starts at FIRST_ROW once both
-streams show a frame start. A state word that shows the mismatch is still admitted and processed
-with the pixel pair at its position, because its reads have already started, and nothing after it
-is admitted. The pixel buffer is emptied one cycle after the aligner enters SYNC, so a word
-admitted at that edge, which a pixel-side error can allow, still reads its pair and is processed.
-Pairs already in flight drain normally.
+the pixel buffer and sends the aligner to SYNC at the ``clk`` edge after the one that accepts the
+failing beat, so the next frame starts at FIRST_ROW once both streams show a frame start. A state
+word that shows the mismatch is still admitted and processed with the pixel pair at its position,
+because its reads have already started, and nothing after it is admitted. The pixel buffer is
+emptied one cycle after the aligner enters SYNC, so after a pixel-side mismatch a state word
+accepted at the edge that enters SYNC is still admitted and processed with its pair, and no later
+one. Pairs already in flight drain normally.
 
 Because ``st_in_tlast`` is checked on every row, a lost or extra state word is caught by the end of
 its row, and at most one row of trap state is joined with the wrong pixels.
@@ -547,15 +550,19 @@ Each side of the bridge is held in reset while the other side is, through a sync
 parameter access pending when the core enters reset ends with ERROR. The FRAME_ERROR and frame-done
 events cross as toggles, which are cleared only while both domains are in reset. During a fabric
 reset the edge-detect flop on the fabric side loads the synchronized toggle, so a reset of either
-domain alone creates no false event, and an event that happens during a fabric reset is lost.
+domain alone creates no false event, and an event that happens during a fabric reset is lost,
+except in the last 4 ``hclk`` cycles before ``hresetn`` rises, where it may still be counted.
 When both resets are asserted together, everything listed above is cleared, the event toggles too.
 For that, the two resets must overlap by at least 8 ``hclk`` cycles. A reset of one domain that
 starts within about 5 ``hclk`` cycles of the other's end can clear the toggles after the fabric has
 left reset, which counts one false frame or sets a false FRAME_ERROR.
 
 Each reset must stay asserted for at least 8 ``hclk`` cycles (32 ns, 34 ``clk`` cycles), alone or
-together with the other. The figures below are the synchronizer delays that this minimum has to
-cover. Each counts edges of the clock named, from the pin change until the effect. The ranges were
+together with the other. The figures below include the synchronizer delays that this minimum has
+to cover. Each counts edges of the clock named, from the pin change until the effect. The CTRL row
+counts from the ``hclk`` edge that ends the write's data phase, and a row that starts at an
+acceptance counts from the ``clk`` edge that accepts the beat. A row that ends in "reads" counts to
+the edge that ends the data phase of the first read that returns the new value. The ranges were
 measured in simulation over random clock phases, and the upper figure allows one late resolution in
 each synchronizer on the way.
 
@@ -572,7 +579,8 @@ each synchronizer on the way.
    * - ``rst_n`` rises, the core leaves reset
      - clk
      - |rst_n_release|
-   * - ``rst_n`` falls, STATUS.CORE_RESET reads 1 and CTRL.ENABLE reads 0
+   * - ``rst_n`` falls, STATUS.CORE_RESET reads 1. CTRL.ENABLE reads 0 one edge after CORE_RESET
+       first reads 1, so ENABLE can still read 1 at that first edge.
      - hclk
      - |core_reset_seen|
    * - ``rst_n`` rises, STATUS.CORE_RESET reads 0 and CTRL accepts writes
@@ -587,9 +595,19 @@ each synchronizer on the way.
    * - CTRL write, the core sees ENABLE change
      - clk
      - |enable_to_core|
+   * - First ``st_in`` acceptance with no pair outstanding, STATUS.BUSY reads 1
+     - hclk
+     - |busy_from_st_in|
    * - Last ``st_out`` acceptance, STATUS.BUSY reads 0
      - hclk
      - |busy_to_status|
+   * - frame_end word accepted on ``st_out``, FRAMES reads the new frame, and ZERO_PIXELS in
+       release 1.1
+     - hclk
+     - |frame_to_frames|
+   * - Beat that fails its marker check accepted, STATUS.FRAME_ERROR reads 1
+     - hclk
+     - |error_to_status|
 
 
 Clocks and modes
@@ -950,9 +968,11 @@ faster than in release 1.x and is placed at the east edge. Two divider steps sti
 logic of a lane stage, so the lane keeps its stages and the latency does not change.
 
 The sign-off limits allow no maximum delay longer than one core period, so the bound on every
-crossing between ``clk`` and ``hclk`` and on ``rst_n`` moves with the period. The synchronizer
-delays under "Resets" count clock edges and do not change. The minimum reset length stays the same
-in ``hclk`` cycles and covers more ``clk`` cycles at the shorter period.
+crossing between ``clk`` and ``hclk`` and on ``rst_n`` moves with the period. The delays under
+"Resets" count clock edges and stay as they are, except the one from ``hresetn`` falling to the
+core seeing ENABLE low. Its path passes ``hclk`` flops before it reaches the ``clk`` synchronizer,
+so it counts 11 to 21 ``clk`` edges at 888 ps. The minimum reset length stays the same in ``hclk``
+cycles and covers more ``clk`` cycles at the shorter period.
 
 The stage-balance limit is 10% of the period, to the nearest picosecond, in both grades. The
 stage-balance script takes the limit of the release that it checks.
@@ -1051,8 +1071,11 @@ therefore not the grade's.
 .. |rst_n_to_core| replace:: 4 to 5
 .. |rst_n_release| replace:: 3 to 4
 .. |core_reset_seen| replace:: 3 to 6
-.. |core_reset_cleared| replace:: 2 to 4
+.. |core_reset_cleared| replace:: 3 to 6
 .. |hresetn_to_fabric| replace:: 2 to 3
-.. |fabric_to_core| replace:: 10 to 19
+.. |fabric_to_core| replace:: 10 to 20
 .. |enable_to_core| replace:: 2 to 3
-.. |busy_to_status| replace:: 3 to 4
+.. |busy_from_st_in| replace:: 3 to 5
+.. |busy_to_status| replace:: 3 to 5
+.. |frame_to_frames| replace:: 4 to 6
+.. |error_to_status| replace:: 4 to 6
