@@ -14,6 +14,7 @@ GRID_LAYERS = ["M8", "M9"]
 SUPPLY_LAYER = "M9"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 FILLER_MASTERS = re.compile(r"^(FILLER|FILLERxp5|DECAP|TAPCELL)")
+ENABLE_CASE = re.compile(r"^\s*set_case_analysis\s.*\bscan_en\b")
 CORNERS = {"ss": "slow", "ff": "fast"}
 VIEW_FILES = ["lce.gds", "lce.lef", "lce_ss.lib", "lce_ff.lib", "lce.v", "lce.spef", "lce_func.sdc",
               "lce_shift.sdc", "lce_func_ff.sdc", "lce_shift_ff.sdc", "README.txt"]
@@ -517,7 +518,7 @@ def pattern_match(pattern, name):
 
 # Constraints
 
-def check_sdc(path, source_path):
+def check_sdc(path, source_path, mode):
     text = read_text(path)
     source = read_text(source_path)
     for word in ("source", "at_mean_arrival", "mean_clock_arrival", "-reference_pin", "$::env", "/opt/",
@@ -525,6 +526,22 @@ def check_sdc(path, source_path):
         for number, line in enumerate(text.splitlines(), 1):
             if word in line and not line.lstrip().startswith("#"):
                 problem(f"{path}:{number} uses '{word}', which reads outside the hand-off")
+
+    # Set aside the case analysis on scan_en and the comment above it, which the shift files leave out
+    source_lines = source.splitlines()
+    freed = set()
+    if mode == "shift":
+        for number, line in enumerate(source_lines):
+            if ENABLE_CASE.search(line):
+                freed.add(number)
+                above = number - 1
+                while above > 0 and source_lines[above].startswith("#"):
+                    freed.add(above)
+                    above -= 1
+        for number, line in enumerate(text.splitlines(), 1):
+            if ENABLE_CASE.search(line):
+                problem(f"{path}:{number} holds scan_en by case analysis, so no clock passes a clock gate")
+    source = "\n".join(line for number, line in enumerate(source_lines) if number not in freed)
     headings = [line for line in source.splitlines()[1:] if line.startswith("#")]
     written = [line for line in text.splitlines() if line.startswith("#")]
     position = 0
@@ -858,7 +875,7 @@ def main():
     for mode in ("func", "shift"):
         source = sources[mode]
         for tag, suffix in (("ss", ""), ("ff", "_ff")):
-            arrivals = check_sdc(os.path.join(handoff, f"lce_{mode}{suffix}.sdc"), source)
+            arrivals = check_sdc(os.path.join(handoff, f"lce_{mode}{suffix}.sdc"), source, mode)
             text = ", ".join(f"{clock} {side} {value:.1f} ps" for (clock, side), value in sorted(arrivals.items()))
             report(f"lce_{mode}{suffix}.sdc: port delays resolved on {text}")
             latency = flat[tag]["latency"]
@@ -871,6 +888,7 @@ def main():
                             f" {tag.upper()} insertion delay range {min(values):.1f} to {max(values):.1f} ps")
 
     # Read each constraint file on the hand-off netlist alone
+    # The shift sessions also read lce.spef and look for a hold check at every pin of the chains.
     sessions = {}
     for mode in ("func", "shift", "func_ff", "shift_ff"):
         environment = dict(os.environ, HANDOFF_DIR=handoff, MODE=mode)
@@ -885,7 +903,7 @@ def main():
             output = "check_views_sdc FAIL: timed out"
         verdict = [line for line in output.splitlines() if line.startswith("check_views_sdc ")]
         if session.returncode != 0 or not verdict or "PASS" not in verdict[-1]:
-            problem(f"lce_{mode}.sdc does not read on lce.v: {verdict[-1] if verdict else output[-300:]}")
+            problem(f"lce_{mode}.sdc on lce.v: {verdict[-1] if verdict else output[-300:]}")
         else:
             report(verdict[-1].replace("check_views_sdc PASS: ", f"lce_{mode}.sdc: "))
 

@@ -48,7 +48,90 @@ if {[catch {
   if {![llength $clocks]} {
     fail "$sdc_file creates no clock"
   }
-  puts "check_views_sdc PASS: $sdc_file reads on lce.v with clocks $clocks and no warning"
+  set read_verdict "$sdc_file reads on lce.v with clocks $clocks and no warning"
+  if {![string match shift* $::env(MODE)]} {
+    puts "check_views_sdc PASS: $read_verdict"
+    exit 0
+  }
+  puts "Read $sdc_file on lce.v with clocks $clocks and no warning"
+
+  # Read the parasitics where the hand-off has them
+  set spef_file $handoff_dir/lce.spef
+  set wires "without parasitics"
+  if {[file readable $spef_file]} {
+    puts "Reading $spef_file"
+    read_spef $spef_file
+    set wires "with lce.spef"
+  }
+
+  # Find the pins that the scan chains use
+  # A scan flop shifts through SI while SE is high, a clock gate passes the clock while its test
+  # enable SE is high, and a lockup latch hands a chain from one clock tree to the other at D.
+  set chain_pins {SDF* {SI SE} ICG* {SE} DLL* {D} DHL* {D}}
+  set pins {}
+  set names {}
+  set kinds {}
+  set counts [dict create]
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    foreach {pattern ports} $chain_pins {
+      if {![string match $pattern $master]} {
+        continue
+      }
+      foreach port $ports {
+        set pin [$cell find_pin $port]
+        if {$pin eq "NULL"} {
+          fail "[get_full_name $cell] ($master) has no pin $port"
+        }
+        lappend pins $pin
+        lappend names [get_full_name $pin]
+        lappend kinds $port
+        dict incr counts $port
+      }
+    }
+  }
+  foreach port [get_ports -quiet scan_out*] {
+    lappend pins $port
+    lappend names [get_full_name $port]
+    lappend kinds scan_out
+    dict incr counts scan_out
+  }
+  if {![dict exists $counts SI]} {
+    fail "lce.v has no scan flop"
+  }
+  set summary [join [lmap {port count} $counts {list $port $count}] ", "]
+  puts "Found [llength $pins] chain pins on lce.v: $summary"
+
+  # Find a hold check at each of them
+  set timed [dict create]
+  foreach path_end [find_timing_paths -to $pins -path_delay min -group_path_count [llength $pins] \
+    -endpoint_path_count 1] {
+    if {![$path_end is_unconstrained]} {
+      dict set timed [get_full_name [$path_end pin]] 1
+    }
+  }
+  set untimed [dict create]
+  foreach name $names kind $kinds {
+    if {![dict exists $timed $name]} {
+      dict lappend untimed $kind $name
+    }
+  }
+  if {[dict size $untimed]} {
+    set count 0
+    set summary {}
+    set examples {}
+    foreach kind {SI D scan_out SE} {
+      if {[dict exists $untimed $kind]} {
+        set listed [lsort -dictionary [dict get $untimed $kind]]
+        incr count [llength $listed]
+        lappend summary "$kind [llength $listed]"
+        lappend examples {*}[lrange $listed 0 [expr {4 - [llength $examples]}]]
+      }
+    }
+    fail "$sdc_file leaves $count of [llength $pins] chain pins on lce.v untimed for hold $wires\
+      ([join $summary {, }]), such as [join $examples {, }]"
+  }
+  puts "check_views_sdc PASS: $read_verdict, and all [llength $pins] chain pins have a hold check $wires"
 
 } message]} {
   fail "stopped: $message"

@@ -52,6 +52,30 @@ foreach key [array names ::clock_arrival::chosen] {
   puts [format "Reference of %s: %s, late %.2f ps, early %.2f ps" $clock $pin $late $early]
 }
 
+# Check that the references hold with scan_en free
+# The block's shift constraints hold scan_en at 1, so each reference register is one that no
+# clock gate drives, and its arrival must not move when the hand-off file leaves scan_en free.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports $scan_enable_port]
+  dict for {clock figures} $arrivals {
+    set object [get_pins [string map {[ \\[ ] \\]} [dict get $figures pin]]]
+    set late [get_property $object arrival_max_rise]
+    set early [get_property $object arrival_min_rise]
+    if {abs($late - [dict get $figures max]) > 0.05 || abs($early - [dict get $figures min]) > 0.05} {
+      error "the arrival at [dict get $figures pin] moves to $late and $early ps with $scan_enable_port free"
+    }
+    puts "Reference of $clock arrives at the same times with $scan_enable_port free"
+  }
+}
+
+# Comment written in place of the case analysis on scan_en
+set enable_note [list \
+  "# Leave $scan_enable_port free, although it stays high while the chains shift. With $scan_enable_port" \
+  "# held at 1, OpenSTA passes no clock through the kit's clock gates, and no flop behind" \
+  "# a gate would be timed. $scan_enable_port keeps the tester budget of the other inputs below," \
+  "# because the tester switches it on the test clock before and after each capture."]
+set freed 0
+
 # Rewrite the constraints with the figures resolved
 set handle [open $sdc_file]
 set source_lines [split [string trimright [read $handle] \n] \n]
@@ -67,6 +91,20 @@ foreach line $source_lines {
     continue
   }
   if {[regexp {^\s*source\s} $line]} {
+    continue
+  }
+  if {$mode eq "shift" && [regexp {^\s*set_case_analysis\s} $line] && [string first $scan_enable_port $line] >= 0} {
+    if {![regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?(\S+?)\}?\]\s*$} $line -> port] ||
+      $port ne $scan_enable_port} {
+      error "cannot free $scan_enable_port in this line of $sdc_file: $line"
+    }
+
+    # Drop the comment above the case analysis with it
+    while {[llength $output_lines] > 2 && [string match "#*" [lindex $output_lines end]]} {
+      set output_lines [lrange $output_lines 0 end-1]
+    }
+    lappend output_lines {*}$enable_note
+    incr freed
     continue
   }
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {
@@ -105,3 +143,6 @@ set handle [open $out_file w]
 puts $handle [join $output_lines \n]
 close $handle
 puts "Wrote $out_file with $resolved port delays resolved"
+if {$mode eq "shift"} {
+  puts "Left $scan_enable_port free in place of $freed case analysis lines"
+}

@@ -27,10 +27,10 @@ define expect_pass
 endef
 
 .PHONY: checks-demo demo-latency demo-stage-balance demo-stage-balance-grade demo-fanout demo-slvt
-.PHONY: demo-fourstate demo-scan
+.PHONY: demo-fourstate demo-scan demo-views-shift
 
 checks-demo: demo-latency demo-stage-balance demo-stage-balance-grade demo-fanout demo-slvt demo-fourstate \
-  demo-scan
+  demo-scan demo-views-shift
 
 # Placed lane case with its parasitics
 $(CASE_ODB) $(CASE_SPEF) &: tests/cases/checks_lane.v tests/checks/build_case.tcl
@@ -100,3 +100,21 @@ demo-scan:
 	$(call expect_failure,check_scan,1 of 2 chains broken or miscounted,600,\
 	  python3 tests/scan/run_scan.py --work $(DEMO_DIR)/scan --netlist tests/cases/scan_chains.v \
 	  --chains tests/cases/scan_chains.txt --count 2)
+
+# A clock gate in front of two of three scan flops, with scan_en held high and then free
+# The shift part of the view check reads lce.v and lce_shift.sdc of a hand-off folder, so each
+# case gets a folder of its own.
+VIEWS_SHIFT_DIR = $(DEMO_DIR)/views_shift
+views_shift_check = env FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(VIEWS_SHIFT_DIR)/$(1) MODE=shift \
+  $(CHECK_OPENROAD) scripts/check_views_sdc.tcl
+
+demo-views-shift:
+	@rm -rf $(VIEWS_SHIFT_DIR)
+	@for case in held free; do \
+	  mkdir -p $(VIEWS_SHIFT_DIR)/$$case; \
+	  cp tests/cases/views_shift_gated.v $(VIEWS_SHIFT_DIR)/$$case/lce.v; \
+	  cp tests/cases/views_shift_$$case.sdc $(VIEWS_SHIFT_DIR)/$$case/lce_shift.sdc; \
+	done
+	$(call expect_failure,check_views_shift_held,check_views_sdc FAIL: .*leaves 7 of 8 chain pins on lce.v untimed,600,\
+	  $(call views_shift_check,held))
+	$(call expect_pass,check_views_shift_free,600,$(call views_shift_check,free))
