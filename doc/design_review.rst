@@ -126,10 +126,12 @@ in verification.
        because a registered ``tready`` reacts one word late, or blocked ``pix_in`` for
        milliseconds.
      - high
-     - In SYNC each state word is inspected with ``tready`` low and accepted only if ``tuser`` is
-       low. Pixels are discarded until the state frame start is waiting, and the frame starts at
-       the next ``pix_in_tuser``.
-     - +test=framing, +test=enable
+     - In SYNC each stream is discarded up to its own frame start. The state side discards one
+       word a cycle while the word accepted has neither ``tuser`` nor ``tlast``, and inspects the
+       word after a row end, a gap or the entry with ``tready`` low, so a frame start is never
+       accepted unseen. The pixel frame start is written as pair 0 when it comes, and the state
+       frame start waits until its pair is present (rows S1 and S2).
+     - +test=framing, +test=enable, +test=resync
    * - 17
      - ``hresetn`` can fall asynchronously but was used directly as a synchronous reset.
      - medium

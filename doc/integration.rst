@@ -107,9 +107,12 @@ SS and FF. ``make handoff`` runs it last. It fails on any of the following:
 * a pin outside the edge and half that the specification gives it,
 * a Liberty setup, hold, clock-to-output or insertion delay figure more than 5 ps from flat timing,
   or an arc that flat timing does not find,
-* a constraint file that reads outside the hand-off, drops a line of the block's SDC, resolves one
-  clock on two different arrivals or on one outside the clock's insertion delay range, or gives a
-  warning when read on ``lce.v``,
+* a constraint file that reads outside the hand-off, drops a line of the block's SDC other than the
+  shift mode's case analysis on ``scan_en``, resolves one clock on two different arrivals or on one
+  outside the clock's insertion delay range, or gives a warning when read on ``lce.v``,
+* a shift constraint file that holds ``scan_en`` by case analysis, or under which a pin of the scan
+  chains has no hold check on ``lce.v`` and ``lce.spef``: the SI and SE pins of every scan flop, the
+  test enable of every clock gate, the D pin of each lockup latch and every ``scan_out`` port,
 * a README that does not list every view and the commit.
 
 On the views of run r5 the check passed. It found 398 signal pins agreeing in every view, 1,218
@@ -117,6 +120,8 @@ figures in each Liberty view within 5 ps of flat timing (every difference was be
 ``htrans[0]`` as the only port without arcs, as in flat timing. On the views of run r4,
 ``make check-views-demo`` showed it failing on a LEF without ``st_out_tready``, a setup figure of
 ``st_out_tready`` moved by 20 ps and a pin table with the east pin groups swapped.
+``make demo-views-shift`` shows the scan-chain hold check failing on three scan flops and a clock
+gate with ``scan_en`` held high, and passing with it free.
 
 
 Outline and pins
@@ -547,6 +552,13 @@ readout cycles together. The pixel buffer holds 512 pairs. In the aligner's RUN 
 ``pix_in_tready`` stays high while at most 509 pairs accepted on ``pix_in`` wait for their state
 words, and it falls before more than 512 wait.
 
+After ENABLE is set or a frame error, the block discards each input stream up to its own next frame
+start, and either stream may reach it first. Each source must end every frame with ``tlast``,
+because the block inspects the word after a ``tlast`` before it accepts it, and a frame start
+elsewhere can be discarded. The state side pauses one cycle after each row end that it discards, so
+after an error early in a 4,096-row frame ``pix_in`` can be held off for up to about 3,600 cycles
+before the next frame starts.
+
 
 Registers and software sequence
 ===============================
@@ -627,13 +639,13 @@ changes. Between frames, to change parameters or the window:
 #. Poll STATUS until BUSY reads 0.
 #. Write WINDOW and PARAM. An ERROR response means that the core had not yet seen ENABLE fall or a
    pair was still in flight, and you can repeat the access.
-#. Set CTRL.ENABLE again. The block waits for the next frame start on both streams.
+#. Set CTRL.ENABLE again. The block waits for the next frame start on each stream.
 
 If you clear ENABLE inside a frame, admission stops at once and the pairs already accepted leave
 normally. The rest of that frame is discarded when ENABLE is set again.
 
 When STATUS.FRAME_ERROR reads 1, a marker on one of the input streams did not match its position.
-The block has already gone back to wait for a frame start on both streams, and it resumes by itself
+The block has already gone back to wait for a frame start on each stream, and it resumes by itself
 at the next one. Clear the bit by writing 1 to it.
 
 
@@ -693,8 +705,14 @@ every flop shifts. The scan flops have an inverted output, and in the shift simu
 must read the chain order and inversion from ``lce.v``.
 
 The Liberty views cover the functional mode only. Time the shift mode on ``lce.v`` and ``lce.spef``
-with ``lce_shift.sdc`` and ``lce_shift_ff.sdc``, which hold ``scan_en`` high and give every port a
-2.0 ns budget against the test clock.
+with ``lce_shift.sdc`` and ``lce_shift_ff.sdc``, read with the kit's libraries as the Hand-off views
+section describes. These files give every port a 2.0 ns budget against the test clock,
+``scan_en`` included, and leave ``scan_en`` free, although it stays high while the chains shift.
+With ``scan_en`` held at 1, OpenSTA passes no clock through the kit's clock gates, whose clock arc
+is conditional on the enables, so the flops behind them, most of the block, would have no setup or
+hold check. Do not add a case analysis on ``scan_en`` to your shift mode. The tester switches
+``scan_en`` on the test clock before and after each capture, so it must meet its 2.0 ns budget like
+``scan_in``.
 
 
 Power and IR drop

@@ -601,10 +601,16 @@ Requests that meet
    * - Write-back read and write on one bank
      - The read goes first and the held write enters the bank in the next cycle. The order on
        ``st_out`` is unchanged.
-   * - State frame start and pixel frame start in the same cycle, in SYNC
-     - A pixel frame start accepted at the edge at which the state frame start is first seen
-       waiting, or one edge later, may be discarded. The frame then starts at the next pixel frame
-       start and the state frame start is held until then. The order is free.
+   * - State frame start and pixel frame start in SYNC, in either order or in one cycle
+     - The pixel frame start is written as pair 0 when it is accepted, and the state frame start
+       waits with ``st_in_tready`` low until that pair is in its bank. The frame starts with both,
+       whichever came first.
+   * - Pixel frame start accepted at the edge that enters SYNC
+     - It is emptied with the pixel buffer, and the pixel side waits for the following frame
+       start. The state frame start is held until then.
+   * - Frame end or failing beat accepted at the last edges before a core reset
+     - The frame is counted in FRAMES, and in release 1.1 its count is loaded into ZERO_PIXELS. A
+       failing beat sets FRAME_ERROR. Both events cross to ``hclk`` during the reset.
    * - Marker mismatch on both input streams at one edge
      - One FRAME_ERROR event, and the aligner enters SYNC once.
    * - STATUS write of 1 to FRAME_ERROR and a new FRAME_ERROR event in the same cycle

@@ -400,27 +400,42 @@ Aligner states
      - ``tready`` low
    * - SYNC
      - ENABLE rising as seen in the core, or a FRAME_ERROR
-     - Every beat discarded until the state frame start is waiting
-     - Words without ``tuser`` discarded, the frame start held
+     - Beats discarded up to the frame start, which is written as pair 0. Later pairs are written
+       while the buffer has room.
+     - Words without ``tuser`` discarded, the frame start held until it is admitted
    * - RUN
-     - The pixel frame start is accepted
+     - The state frame start is admitted
      - Written to the pixel buffer while it has room
      - Admitted by the credit rule
 
 When the core sees ENABLE rise, the aligner empties the pixel buffer, captures WINDOW into core
 registers and enters SYNC.
 
-In SYNC the state side inspects each ``st_in`` word while ``st_in_tready`` is low and accepts the
-word, to discard it, only if ``tuser`` is low. The flop is loaded with
-``st_in_tvalid & ~st_in_tuser & ~st_in_tready`` from the raw pins. A source must hold an unaccepted
-word, so the word that is accepted is always the one that was inspected, and at most one word is
-discarded every two cycles. A word with ``tuser`` high is never accepted in SYNC. It stays waiting.
+In SYNC each input stream is discarded up to its own next frame start, and either stream can show
+its frame start first. The pixel side holds ``pix_in_tready`` high and discards beats until one with
+``tuser``. That beat is written to the pixel buffer as pair 0 of FIRST_ROW. From then on the pixel
+side writes pairs and checks their markers as in RUN, and ``pix_in_tready`` follows the buffer's
+room.
 
-The pixel side holds ``pix_in_tready`` high in SYNC and discards every beat until the state frame
-start is waiting. The next ``pix_in`` beat with ``tuser`` after that is written to the pixel buffer
-as pair 0 of FIRST_ROW, and the aligner enters RUN. A pixel frame start accepted at the edge at
-which the state frame start is first seen waiting, or one edge later, may be discarded. The frame
-then starts at the following pixel frame start, with the state frame start still held.
+The state side discards words without ``tuser``, one in each cycle. Because ``st_in_tready`` is a
+flop, it is raised before the next word is seen. A frame start can only follow the last word of a
+frame, which carries ``tlast``, so the flop stays high while the word accepted in the same cycle has
+neither ``tuser`` nor ``tlast``. The first word after SYNC is entered, the word after a word with
+``tlast`` and the word after a gap are inspected with ``st_in_tready`` low and accepted, to discard
+them, only if ``tuser`` is low. A word with ``tuser`` stays waiting at the pins until pair 0 is in
+its bank and the credit rule allows admission. It is then admitted, and the aligner enters RUN at
+the same edge. A word with ``tuser`` that does not follow a word with ``tlast`` can be accepted
+with the words discarded before it, so a source must end every frame with ``tlast``.
+
+With both streams saturated, the state side loses one cycle after each row end that it discards,
+so the lead of ``pix_in`` grows by one pair for each such row. ``pix_in_tready`` falls in SYNC only
+when the lead passes what the pixel buffer holds, as in RUN. After a resynchronization early in a
+4,096-row frame the lead can pass 512, and ``pix_in`` then waits up to about 3,600 cycles for the
+state side.
+
+The pixel buffer is emptied one cycle after the aligner enters SYNC. A pixel frame start accepted at
+the edge that enters SYNC, or written before a frame error is found, is emptied with it, and the
+pixel side then waits for the following frame start.
 
 In RUN the pixel side writes pairs into the pixel buffer while it has room, and the state side
 admits words by the credit rule.
@@ -433,10 +448,11 @@ accepted at the edge after the core sees ENABLE fall. That word is processed lik
 Frame errors
 ============
 
-In RUN every beat accepted on either input stream is checked against that stream's own position.
-``tuser`` must equal first and ``tlast`` must equal row_end. A mismatch sets FRAME_ERROR, empties
-the pixel buffer and sends the aligner to SYNC at the ``clk`` edge after the one that accepts the
-failing beat, so the next frame starts at FIRST_ROW once both streams show a frame start. A state
+Every pixel beat written to the pixel buffer and every admitted state word is checked against its
+stream's own position. ``tuser`` must equal first and ``tlast`` must equal row_end. A mismatch sets
+FRAME_ERROR, empties the pixel buffer and sends the aligner to SYNC at the ``clk`` edge after the
+one that accepts the failing beat, so each stream resumes at its next frame start. A beat that
+fails its check sets FRAME_ERROR even when it is accepted at the last edge before a core reset. A state
 word that shows the mismatch is still admitted and processed with the pixel pair at its position,
 because its reads have already started, and nothing after it is admitted. The pixel buffer is
 emptied one cycle after the aligner enters SYNC, so after a pixel-side mismatch a state word
@@ -548,7 +564,10 @@ ENABLE therefore falls and the core drains as after a CTRL write.
 
 Each side of the bridge is held in reset while the other side is, through a synchronizer, so a
 parameter access pending when the core enters reset ends with ERROR. The FRAME_ERROR and frame-done
-events cross as toggles, which are cleared only while both domains are in reset. During a fabric
+events cross as toggles, which are cleared only while both domains are in reset. An event whose
+cause was accepted before a core reset acts, including one that still waits for the toggle, is
+kept through a core reset alone and crosses during it. FRAMES therefore counts a frame whose
+frame_end word was accepted at the last edge before the reset acted. During a fabric
 reset the edge-detect flop on the fabric side loads the synchronized toggle, so a reset of either
 domain alone creates no false event, and an event that happens during a fabric reset is lost,
 except in the last 4 ``hclk`` cycles before ``hresetn`` rises, where it may still be counted.
