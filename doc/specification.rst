@@ -422,9 +422,9 @@ flop, it is raised before the next word is seen. A frame start can only follow t
 frame, which carries ``tlast``, so the flop stays high while the word accepted in the same cycle has
 neither ``tuser`` nor ``tlast``. The first word after SYNC is entered, the word after a word with
 ``tlast`` and the word after a gap are inspected with ``st_in_tready`` low and accepted, to discard
-them, only if ``tuser`` is low. A word with ``tuser`` stays waiting at the pins until pair 0 is in
-its bank and the credit rule allows admission. It is then admitted, and the aligner enters RUN at
-the same edge. A word with ``tuser`` that does not follow a word with ``tlast`` can be accepted
+them, only if ``tuser`` is low. A word with ``tuser`` stays waiting at the pins until, as counted
+after the edge before, pair 0 is in its bank and at most 18 pairs are outstanding. It is then
+admitted, and the aligner enters RUN at the same edge. A word with ``tuser`` that does not follow a word with ``tlast`` can be accepted
 with the words discarded before it, so a source must end every frame with ``tlast``.
 
 With both streams saturated, the state side loses one cycle after each row end that it discards,

@@ -101,6 +101,7 @@ module lce_aligner (
   logic [9:0]  pairs_banked;
   logic        pair_present_next;
   logic        run_rule;
+  logic        start_rule;
   logic        start_waiting;
   logic        discard_rule;
   logic        st_ready_next;
@@ -347,9 +348,11 @@ module lce_aligner (
   // without tuser is discarded. While discarded words have no tlast, the next
   // word cannot be a frame start, so one is discarded each cycle. The word after
   // a row end, a gap or the entry is inspected with tready low first, and a
-  // frame start waits until the pixel side has written its frame start and the
-  // running rule admits it.
+  // frame start waits until its pair is banked and the credit allows it. The
+  // start rule uses registered counts only, because the credit rule's path from
+  // st_out_tready is already the longest into these flops.
   assign run_rule = credit_ok && pair_present_next && !predicted_mismatch;
+  assign start_rule = pix_running && pairs_available != 10'd0 && outstanding <= 5'(CREDIT);
   assign start_waiting = st_in_tvalid && st_in_tuser && !st_in_tready;
   assign discard_rule = st_in_tvalid && !st_in_tuser && (!st_in_tready || !st_in_tlast);
 
@@ -363,8 +366,8 @@ module lce_aligner (
       end
       SYNC: begin
         if (!sync_entry) begin
-          st_ready_next = start_waiting ? run_rule && pix_running_next : discard_rule;
-          run_ready_next = start_waiting && run_rule && pix_running_next;
+          st_ready_next = start_waiting ? start_rule : discard_rule;
+          run_ready_next = start_waiting && start_rule;
         end
       end
       default: begin
