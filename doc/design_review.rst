@@ -131,7 +131,7 @@ in verification.
        word after a row end, a gap or the entry with ``tready`` low, so a frame start is never
        accepted unseen. The pixel frame start is written as pair 0 when it comes, and the state
        frame start waits until its pair is present (rows S1 and S2).
-     - +test=framing, +test=enable, +test=resync
+     - +test=framing, +test=enable
    * - 17
      - ``hresetn`` can fall asynchronously but was used directly as a synchronous reset.
      - medium
@@ -305,3 +305,96 @@ minimum reset length held.
      - content stamps of releases 1.0 and 1.1 unchanged at commits 4147514, 866870c, f8de64d and
        4d8a25f (``make -n``, recorded in ``runs/13-release-2.0.rst``; release 1.0 rebuilt byte for
        byte in rel3 and rel4), signoff ``sdc`` of lce-1125
+
+
+Resynchronization
+=================
+
+The aligner's SYNC state was changed so that each input stream is discarded up to its own frame
+start, and the event crossings were changed so that a frame end or a failing beat accepted just
+before a core reset is still counted. The change was reviewed in the same way as the releases, by
+working cases through it from the requirements, the plan and the documents. Rows S1 to S7 are the
+cases that failed, before or after the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The frame started only when the state frame start was already waiting, while SYNC accepted
+       and dropped every pixel beat. A pixel frame start that came first was discarded with its
+       whole frame: after ENABLE whenever the pixel source started first, and after every
+       mid-frame error with both streams saturated.
+     - high
+     - Each stream is discarded up to its own frame start. The pixel frame start is written as
+       pair 0 when it is accepted, and the state frame start waits at the pins until that pair is
+       banked.
+     - +test=enable (ENABLE with the state frame start 2 cycles early to 20 cycles late, ENABLE
+       cleared mid-frame and set again 0 to 3 ``hclk`` cycles later with ``pix_in`` 3 to 16 pairs
+       ahead), +test=framing (a wrong ``tlast`` on either stream at pairs 150 to 1,900 with
+       ``pix_in`` 3 to 16 pairs ahead)
+   * - S2
+     - The state side discarded one word every two cycles, so the pixel stream always reached its
+       frame start first after a mid-frame error. With S1's fix alone, ``pix_in`` would then be
+       held off, once the buffer filled, until the state side had discarded the rest of its frame
+       at half rate, which takes milliseconds in a 4,096-row frame.
+     - high
+     - The state side keeps ``st_in_tready`` high while the word accepted has neither ``tuser``
+       nor ``tlast``, so it discards one word a cycle, and inspects only the word after a row end,
+       a gap or the entry.
+     - +test=framing and +test=enable (``pix_in_tready`` high throughout SYNC, and ``pix_in``
+       stopped exactly 512 pairs ahead when the state frame start comes 600 cycles late)
+   * - S3
+     - A registered ``st_in_tready`` accepts the next word unseen, so with the discard at one word a
+       cycle a frame start that follows a word without ``tlast`` in the next cycle is discarded.
+       A memory reader that cuts a frame short inside a row and starts the next frame at once
+       loses that frame too. The bench's own state source did this after an ENABLE change.
+     - low
+     - None. A complete frame ends with ``tlast``, and a frame start anywhere else already fails
+       its marker check in RUN. The integration notes ask a reader that cuts a frame short to leave
+       one idle cycle before the next frame start, and the bench's source now does.
+     - the integration notes (Streams), +test=enable, +test=framing, +test=regs
+   * - S4
+     - The state side pauses one cycle after each row end that it discards, so the lead of
+       ``pix_in`` grows by one pair a row. After an error early in a 4,096-row frame the lead
+       passes the buffer's 512 pairs, and ``pix_in`` waits up to about 3,600 cycles in SYNC.
+     - low
+     - None. A frame start must be seen at the pins before it is accepted, because
+       ``st_in_tready`` is a flop. Accepting it unseen and holding it in the input register would
+       admit it later than it was accepted, against a latency identical for every pair. The wait
+       follows a frame error, whose frame is lost anyway, and the integration notes give it.
+     - the aligner states of the specification and the integration notes (Streams)
+   * - S5
+     - The pixel buffer is emptied one cycle after SYNC is entered. When an error is found after
+       the pixel stream has passed its next frame start, which a lost state word in the last row
+       can cause, the pairs of that frame are emptied too, and the block resumes one frame later.
+     - low
+     - None. Keeping them would need the buffer to drop only the pairs ahead of the frame start.
+       The frame after an error in the last row is lost, and the state frame start waits for the
+       following pixel frame start, so the streams stay in step.
+     - the aligner states of the specification
+   * - S6
+     - The event synchronizer dropped a pulse in the first cycle of a core reset and cleared its
+       pending event there, and the FRAME_ERROR flop was reset, so a frame end accepted on
+       ``st_out`` at the last edge before the reset, or a failing beat accepted at one of the last
+       two, was never counted.
+     - medium
+     - The pending event is cleared only with the toggle, when both domains are in reset, the send
+       no longer waits for the source reset to end, and the FRAME_ERROR flop has no reset.
+     - +test=core_reset (a frame_end word accepted 1 to 3 edges and a wrong ``tlast`` on either
+       stream 1 to 4 edges before the reset acts, no event from either reset alone or from the
+       power-up reset), and in release 1.1 ZERO_PIXELS after each of those frame ends
+   * - S7
+     - A transfer at the edge at which the core reset acts completes at the port, because the
+       ``tready`` and ``tvalid`` flops clear at that edge, and the core drops it. A frame_end word
+       that the memory fabric takes there is not counted, and a failing beat taken there does not
+       set FRAME_ERROR.
+     - low
+     - None. Gating the handshake outputs with the reset would put the reset tree on every stream
+       output path. The specification (Resets) states what happens at that edge.
+     - not simulated, since a run would fail by design

@@ -553,9 +553,10 @@ readout cycles together. The pixel buffer holds 512 pairs. In the aligner's RUN 
 words, and it falls before more than 512 wait.
 
 After ENABLE is set or a frame error, the block discards each input stream up to its own next frame
-start, and either stream may reach it first. Each source must end every frame with ``tlast``,
-because the block inspects the word after a ``tlast`` before it accepts it, and a frame start
-elsewhere can be discarded. The state side pauses one cycle after each row end that it discards, so
+start, and either stream may reach it first. The state side inspects the word after a ``tlast``,
+after an idle cycle and after the entry before it accepts it, and discards other words unseen. A
+memory reader that cuts a frame short inside a row must therefore leave at least one idle cycle
+before the next frame start, or that frame is lost as well. The state side pauses one cycle after each row end that it discards, so
 after an error early in a 4,096-row frame ``pix_in`` can be held off for up to about 3,600 cycles
 before the next frame starts.
 

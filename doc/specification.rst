@@ -424,8 +424,9 @@ neither ``tuser`` nor ``tlast``. The first word after SYNC is entered, the word 
 ``tlast`` and the word after a gap are inspected with ``st_in_tready`` low and accepted, to discard
 them, only if ``tuser`` is low. A word with ``tuser`` stays waiting at the pins until, as counted
 after the edge before, pair 0 is in its bank and at most 18 pairs are outstanding. It is then
-admitted, and the aligner enters RUN at the same edge. A word with ``tuser`` that does not follow a word with ``tlast`` can be accepted
-with the words discarded before it, so a source must end every frame with ``tlast``.
+admitted, and the aligner enters RUN at the same edge. A word with ``tuser`` that follows a word without ``tlast`` in the next cycle is
+accepted unseen and discarded, so a source that cuts a frame short inside a row must leave at
+least one idle cycle before the next frame start.
 
 With both streams saturated, the state side loses one cycle after each row end that it discards,
 so the lead of ``pix_in`` grows by one pair for each such row. ``pix_in_tready`` falls in SYNC only
@@ -539,8 +540,11 @@ new flop is a scan flop on the chains (see Scan).
 Resets
 ======
 
-Each clock domain has its own reset, and no port accepts a transfer while the logic behind it is in
-reset. Memory contents are kept through every reset.
+Each clock domain has its own reset, and no port accepts a transfer after the edge at which the
+logic behind it enters reset. A transfer at that edge itself completes at the port, because the
+``tready`` and ``tvalid`` flops clear at it, and the core drops it: a frame_end word accepted on
+``st_out`` there is not counted, and a beat accepted on ``pix_in`` or ``st_in`` there is not
+checked. Memory contents are kept through every reset.
 
 ``rst_n`` is the core reset, active low and asynchronous at its pin. It enters ``lce_reset_sync``,
 three plain flops without a reset pin, and reaches the core as ``rst_core``, an active-high

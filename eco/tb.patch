@@ -10,7 +10,7 @@
    } arithmetic_case_t;
  
    // Clocks and resets
-@@ -242,6 +243,23 @@
+@@ -246,6 +247,23 @@
      end
    endfunction
  
@@ -34,7 +34,7 @@
    // Pixel source (link receiver)
  
    pixel_beat_t pixel_queue [$];
-@@ -328,6 +346,16 @@
+@@ -350,6 +368,16 @@
      case (role)
        ROLE_ADMIT: begin
          correct_pair(beat.raw, beat.data, region_entries(region_of(beat.row, beat.pair)), pixel, updated);
@@ -51,7 +51,7 @@
          entry.gap = 1'b0;
          entry.pixel = pixel;
          entry.state = updated;
-@@ -349,6 +377,7 @@
+@@ -371,6 +399,7 @@
          state_discarded++;
        end
        default: begin
@@ -59,9 +59,9 @@
          if (!last_pushed_gap) begin
            entry.gap = 1'b1;
            entry.serial = beat.serial;
-@@ -434,7 +463,12 @@
-         end else begin
-           entry = expect_pixel.pop_front();
+@@ -465,7 +494,12 @@
+             tracked_pixel_outputs++;
+           end
            latency = cycle - 1 - entry.accept_cycle;
 -          $display("LATENCY pix_out pair %0d admitted %0d cycles %0d", entry.serial, entry.accept_cycle, latency);
 +          if (log_latency) begin
@@ -73,7 +73,7 @@
            if (pix_out_tdata !== entry.pixel) begin
              fail($sformatf("pix_out pair of state word %0d: %08h, expected %08h", entry.serial, pix_out_tdata,
                             entry.pixel));
-@@ -516,8 +550,10 @@
+@@ -547,8 +581,10 @@
                end
              end
            end
@@ -86,10 +86,10 @@
            state_latency_checked++;
            if (strict) begin
              state_latency_strict++;
-@@ -552,6 +588,17 @@
-             entry = expect_state.pop_front();
+@@ -584,6 +620,17 @@
              if (entry.frame_end) begin
                frames_expected++;
+               frame_end_edge = cycle;
 +              zero_frame_count[frames_expected] = entry.zero_count;
 +              zero_frame_known[frames_expected] = entry.zero_known;
 +              zero_last_count = entry.zero_count;
@@ -102,9 +102,9 @@
 +                note($sformatf("frame %0d ended, zero pixels unknown after a framing error", frames_expected));
 +              end
              end
-             if (st_out_tdata !== entry.state) begin
-               fail($sformatf("st_out word of state word %0d: %024h, expected %024h", entry.serial, st_out_tdata,
-@@ -593,6 +640,23 @@
+             if (tracked_serial >= 0 && entry.serial >= tracked_serial) begin
+               tracked_state_outputs++;
+@@ -658,6 +705,23 @@
    real ahb_done_time = -1.0;
    int ahb_last_waits = 0;
  
@@ -128,7 +128,7 @@
    task automatic ahb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                              input logic [2:0] size, output logic [31:0] rdata, output bit error,
                              output bit aborted, input bit immediate = 1'b0);
-@@ -659,6 +723,11 @@
+@@ -724,6 +788,11 @@
        @(negedge hclk);
      end
      ahb_last_waits = waits;
@@ -140,7 +140,7 @@
      if (error && !write && rdata !== '0) begin
        fail($sformatf("ERROR read of %04h returned %08h, not 0", address, rdata));
      end
-@@ -750,6 +819,9 @@
+@@ -815,6 +884,9 @@
        waits++;
      end
      rdata = hrdata;
@@ -150,7 +150,7 @@
      if (hresp || !hreadyout) begin
        fail($sformatf("read of %04h after a write in wait states did not end OKAY", read_address));
      end
-@@ -803,6 +875,156 @@
+@@ -868,6 +940,156 @@
      fail($sformatf("register %04h %s reads %08h, expected %08h", address, what, data, expected));
    endtask
  
@@ -307,7 +307,7 @@
    // Parameter entry write
    task automatic write_entry(input int class_index, input int region, input logic [63:0] entry);
      write_register(param_address(class_index, region, 0), entry[31:0]);
-@@ -861,6 +1083,10 @@
+@@ -926,6 +1148,10 @@
        CASE_FULL_SCALE_H_ZERO: begin
          return make_entry(16'hFFFF, 0, 16'hFFFF, 16'hFFFF);
        end
@@ -318,7 +318,7 @@
        default: begin
          return random_entry();
        end
-@@ -910,6 +1136,9 @@
+@@ -975,6 +1201,9 @@
        CASE_NEGATIVE_FREE: begin
          return 16'($urandom_range(30000, 65535));
        end
@@ -328,7 +328,7 @@
        default: begin
          case ($urandom_range(19))
            0: return 16'h0000;
-@@ -946,6 +1175,9 @@
+@@ -1011,6 +1240,9 @@
        CASE_FULL_SCALE, CASE_FULL_SCALE_H_ZERO: begin
          return $urandom_range(1) == 0 ? 16'hFFFF : 16'($urandom());
        end
@@ -338,7 +338,7 @@
        default: begin
        end
      endcase
-@@ -960,7 +1192,8 @@
+@@ -1025,7 +1257,8 @@
    pixel_beat_t stage_pixels [$];
    state_beat_t stage_states [$];
  
@@ -348,7 +348,7 @@
      pixel_beat_t pixel_beat;
      state_beat_t state_beat;
      arithmetic_case_t kind;
-@@ -968,39 +1201,44 @@
+@@ -1033,44 +1266,49 @@
      int region;
      logic [95:0] occupancy;
  
@@ -367,6 +367,8 @@
 +      pixel_beat.last = (pair == ROW_PAIRS - 1);
 +      pixel_beat.hold_for_state = hold_start && pixel_beat.user;
 +      pixel_beat.wait_serial = -1;
++      pixel_beat.not_before = 0;
++      pixel_beat.probe = 1'b0;
 +      state_beat.data = occupancy;
 +      state_beat.user = pixel_beat.user;
 +      state_beat.last = pixel_beat.last;
@@ -378,6 +380,9 @@
 +      state_beat.row_end = pixel_beat.last;
 +      state_beat.frame_end = pixel_beat.last && row_offset == row_count - 1;
 +      state_beat.serial = next_serial;
++      state_beat.not_before = 0;
++      state_beat.probe = 1'b0;
++      state_beat.gap_after = 1'b0;
 +      next_serial++;
 +      stage_pixels.push_back(pixel_beat);
 +      stage_states.push_back(state_beat);
@@ -404,6 +409,8 @@
 -        pixel_beat.last = (pair == ROW_PAIRS - 1);
 -        pixel_beat.hold_for_state = hold_start && pixel_beat.user;
 -        pixel_beat.wait_serial = -1;
+-        pixel_beat.not_before = 0;
+-        pixel_beat.probe = 1'b0;
 -        state_beat.data = occupancy;
 -        state_beat.user = pixel_beat.user;
 -        state_beat.last = pixel_beat.last;
@@ -415,6 +422,9 @@
 -        state_beat.row_end = pixel_beat.last;
 -        state_beat.frame_end = pixel_beat.last && row_offset == row_count - 1;
 -        state_beat.serial = next_serial;
+-        state_beat.not_before = 0;
+-        state_beat.probe = 1'b0;
+-        state_beat.gap_after = 1'b0;
 -        next_serial++;
 -        stage_pixels.push_back(pixel_beat);
 -        stage_states.push_back(state_beat);
@@ -423,7 +433,7 @@
      end
    endtask
  
-@@ -1061,7 +1299,20 @@
+@@ -1151,7 +1389,20 @@
    // Scenario steps
  
    task automatic wait_cycles(input int count);
@@ -445,7 +455,7 @@
    endtask
  
    // Pairs admitted and not yet out, or beats not yet sent
-@@ -1078,11 +1329,26 @@
+@@ -1168,11 +1419,26 @@
    // Wait until every beat was sent and every admitted pair has left both outputs
    task automatic wait_drained(input int limit, input string what, input bit all_sent = 1'b1);
      int waited;
@@ -472,7 +482,7 @@
      if (busy_traffic(all_sent)) begin
        fail($sformatf("%s: not drained after %0d cycles (%0d outputs missing, %0d pixel and %0d state beats unsent)",
                       what, limit, pending_pairs(), pixel_queue.size(), state_queue.size()));
-@@ -1092,8 +1358,14 @@
+@@ -1182,8 +1448,14 @@
    // Wait until a count of pairs was admitted
    task automatic wait_admitted(input longint count, input int limit, input string what);
      int waited;
@@ -487,7 +497,7 @@
        @(negedge clk);
        waited++;
      end
-@@ -1119,6 +1391,7 @@
+@@ -1209,6 +1481,7 @@
        fail($sformatf("%s: tready still high with ENABLE cleared (st_in %0d, pix_in %0d)", what, st_in_tready,
                       pix_in_tready));
      end
@@ -495,7 +505,7 @@
    endtask
  
    // Both resets from time zero
-@@ -1154,6 +1427,8 @@
+@@ -1244,6 +1517,8 @@
        wait_register(ADDRESS_FRAMES, 32'(frames_expected), 10, "frames completed on st_out");
        check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "at the end of the run");
      end
@@ -504,7 +514,7 @@
      while (expect_pixel.size() != 0 && expect_pixel[0].gap) begin
        void'(expect_pixel.pop_front());
      end
-@@ -1166,6 +1441,7 @@
+@@ -1256,6 +1531,7 @@
      note($sformatf("admitted %0d, discarded %0d, pix_out %0d, st_out %0d, loose %0d, latency checked %0d (%0d strict)",
                     state_admitted, state_discarded, pixel_outputs, state_outputs, loose_outputs,
                     state_latency_checked, state_latency_strict));
@@ -512,7 +522,7 @@
      if (failures != 0) begin
        $display("BENCH FAIL [%s] %0d checks failed", test_name, failures);
        $error("bench failures");
-@@ -1518,6 +1794,7 @@
+@@ -1603,6 +1879,7 @@
      check_register(ADDRESS_STATUS, STATUS_FRAME_ERROR, STATUS_FRAME_ERROR, {"FRAME_ERROR after ", what});
      write_register(ADDRESS_STATUS, STATUS_FRAME_ERROR);
      check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "FRAME_ERROR after clearing");
@@ -520,7 +530,7 @@
    endtask
  
    task automatic run_framing();
-@@ -1594,10 +1871,12 @@
+@@ -1989,10 +2266,12 @@
    endtask
  
    // Core reset at its minimum length from random traffic
@@ -534,7 +544,7 @@
      note("rst_n asserted for 32 ns");
      reset_window = 1'b1;
      #($urandom_range(0, 3999) * 1ps);
-@@ -1620,6 +1899,13 @@
+@@ -2015,6 +2294,13 @@
      join
  
      // Access in the first cycle after rst_n rises
@@ -548,7 +558,7 @@
      read_register(ADDRESS_CTRL, data, 1'b0, SIZE_WORD, 1'b1);
      if (data[0]) begin
        fail("ENABLE still set after a core reset");
-@@ -1634,6 +1920,7 @@
+@@ -2029,6 +2315,7 @@
      wait_status(STATUS_CORE_RESET | STATUS_BUSY, 32'h0, 50, "CORE_RESET and BUSY low after rst_n");
      check_register(ADDRESS_CTRL, 32'h0, '1, "after the core reset");
      wait_register(ADDRESS_FRAMES, 32'(frames_expected), 10, "across the core reset");
@@ -556,7 +566,31 @@
      check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "after the core reset");
      wait_cycles(10);
      if (st_in_tready || pix_in_tready || st_out_tvalid || pix_out_tvalid) begin
-@@ -1677,7 +1964,7 @@
+@@ -2050,6 +2337,7 @@
+     // No event from the power-up reset, at once and after the parameter load
+     note("FRAMES and FRAME_ERROR after the power-up reset");
+     check_register(ADDRESS_FRAMES, 32'h0, '1, "after the power-up reset");
++    check_register(ADDRESS_ZERO_PIXELS, 32'h0, '1, "after the power-up reset");
+     check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "after the power-up reset");
+     window_regions(32, 1, regions);
+     load_regions(regions, random_cases);
+@@ -2082,6 +2370,7 @@
+     fabric_reset_pulse(1'b0);
+     wait_cycles(100);
+     check_register(ADDRESS_FRAMES, 32'h0, '1, "after a fabric reset alone");
++    check_register(ADDRESS_ZERO_PIXELS, 32'h0, '1, "after a fabric reset alone");
+     check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "after a fabric reset alone");
+   endtask
+ 
+@@ -2188,6 +2477,7 @@
+       what = $sformatf("a core reset that acted %0d edges after the frame_end word was accepted on st_out", measured);
+       note(what);
+       wait_register(ADDRESS_FRAMES, frames_before + 1, 10, {"after ", what});
++      check_zero_pixels({"after ", what}, 1'b1);
+     end
+   endtask
+ 
+@@ -2307,7 +2597,7 @@
    task automatic fabric_reset_pulse(input bit with_core);
      @(negedge hclk);
      hresetn = 1'b0;
@@ -565,7 +599,7 @@
      if (with_core) begin
        rst_n = 1'b0;
      end
-@@ -1698,6 +1985,7 @@
+@@ -2328,6 +2618,7 @@
      check_register(ADDRESS_CTRL, 32'h0, '1, what);
      check_register(ADDRESS_WINDOW, WINDOW_RESET, '1, what);
      check_register(ADDRESS_FRAMES, 32'h0, '1, what);
@@ -573,7 +607,7 @@
      check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, what);
    endtask
  
-@@ -1745,7 +2033,7 @@
+@@ -2375,7 +2666,7 @@
            #(step * step_ns);
            if (fabric) begin
              hresetn = 1'b0;
@@ -582,7 +616,7 @@
            end else begin
              rst_n = 1'b0;
            end
-@@ -1906,6 +2194,7 @@
+@@ -2536,6 +2827,7 @@
      check_register(ADDRESS_STATUS, 32'h0, '1, "STATUS");
      check_register(ADDRESS_WINDOW, WINDOW_RESET, '1, "WINDOW");
      check_register(ADDRESS_FRAMES, 32'h0, '1, "FRAMES");
@@ -590,7 +624,7 @@
  
      // Parameters for the frames below
      window_regions(0, 1, regions);
-@@ -1920,6 +2209,8 @@
+@@ -2550,6 +2842,8 @@
      write_register(ADDRESS_CTRL, 32'h1, 1'b1, SIZE_HALF);
      write_register(ADDRESS_CTRL, 32'h1, 1'b1, SIZE_DOUBLE);
      read_register(ADDRESS_ID, data, 1'b1, SIZE_HALF);
@@ -599,7 +633,7 @@
      write_register(param_address(0, 3, 0) + 16'h2, 32'hFFFF_FFFF, 1'b1);
      write_register(param_address(0, 3, 1), 32'hFFFF_FFFF, 1'b1, SIZE_BYTE);
      read_register(param_address(0, 3, 0), data, 1'b1, SIZE_HALF);
-@@ -1928,7 +2219,7 @@
+@@ -2558,7 +2852,7 @@
  
      // Unmapped addresses
      note("unmapped addresses");
@@ -608,7 +642,7 @@
      foreach (unmapped[index]) begin
        read_register(unmapped[index], data, 1'b1);
        write_register(unmapped[index], 32'h1, 1'b1);
-@@ -1938,8 +2229,10 @@
+@@ -2568,8 +2862,10 @@
      note("writes to read-only registers");
      write_register(ADDRESS_ID, 32'h0, 1'b1);
      write_register(ADDRESS_FRAMES, 32'h5, 1'b1);
@@ -619,7 +653,7 @@
  
      // WINDOW row counts
      note("WINDOW row counts");
-@@ -2006,6 +2299,8 @@
+@@ -2636,6 +2932,8 @@
      queue_frames(0, 1, 2, 1'b1);
      wait_drained(10000, "two frames");
      wait_register(ADDRESS_FRAMES, 32'd2, 8, "after two frames");
@@ -628,7 +662,7 @@
  
      // WINDOW and PARAM while BUSY
      note("WINDOW and PARAM while BUSY");
-@@ -2022,6 +2317,10 @@
+@@ -2652,6 +2950,10 @@
      wait_status(STATUS_BUSY, 32'h0, 100, "BUSY low");
      check_entry(1, 4);
      check_register(ADDRESS_WINDOW, {3'b0, 13'd1, 4'b0, 12'd0}, '1, "after refused writes");
@@ -639,7 +673,7 @@
      keep_old_tail(40, 40, ROLE_DISCARD);
  
      // Accesses during a core reset
-@@ -2035,6 +2334,7 @@
+@@ -2665,6 +2967,7 @@
      write_register(param_address(1, 4, 0), 32'h1234_5678, 1'b1);
      read_register(param_address(1, 4, 0), data, 1'b1);
      check_register(ADDRESS_ID, ID_VALUE, '1, "during a core reset");
@@ -647,7 +681,7 @@
      rst_n = 1'b1;
      wait_status(STATUS_CORE_RESET, 32'h0, 50, "CORE_RESET low");
      check_entry(1, 4);
-@@ -2099,6 +2399,441 @@
+@@ -2724,6 +3027,427 @@
      end
    endtask
  
@@ -1072,34 +1106,48 @@
 +    note($sformatf("ZERO_PIXELS %08h after frame %0d", expected, short_frames + 1));
 +  endtask
 +
-+  // Start the zero-pixel runs in a process of their own, which keeps each process's copy of the
-+  // tasks it calls small enough to compile quickly.
-+  string zero_run = "";
-+
-+  initial begin
-+    wait (zero_run != "");
-+    if (zero_run == "zero_pixels") begin
-+      run_zero_pixels();
-+    end else begin
-+      run_zero_full();
-+    end
-+    zero_run = "";
-+  end
-+
    // Run selection
  
+   typedef enum int {
+@@ -2738,7 +3462,9 @@
+     RUN_CORE_RESET,
+     RUN_FABRIC_RESET,
+     RUN_REGS,
+-    RUN_RANDOM
++    RUN_RANDOM,
++    RUN_ZERO_PIXELS,
++    RUN_ZERO_FULL
+   } run_t;
+ 
+   // Give each run a process of its own. Verilator copies a task that waits into the process that
+@@ -2813,6 +3539,18 @@
+   end
+ 
    initial begin
-@@ -2123,6 +2858,10 @@
-       "fabric_reset": run_fabric_reset();
-       "regs": run_regs();
-       "random": run_random();
-+      "zero_pixels", "zero_full": begin
-+        zero_run = test_name;
-+        wait (zero_run == "");
-+      end
++    wait (run_selected == RUN_ZERO_PIXELS);
++    run_zero_pixels();
++    run_done = 1'b1;
++  end
++
++  initial begin
++    wait (run_selected == RUN_ZERO_FULL);
++    run_zero_full();
++    run_done = 1'b1;
++  end
++
++  initial begin
+     int seed;
+     if (!$value$plusargs("test=%s", test_name)) begin
+       test_name = "workload";
+@@ -2834,6 +3572,8 @@
+       "fabric_reset": run_selected = RUN_FABRIC_RESET;
+       "regs": run_selected = RUN_REGS;
+       "random": run_selected = RUN_RANDOM;
++      "zero_pixels": run_selected = RUN_ZERO_PIXELS;
++      "zero_full": run_selected = RUN_ZERO_FULL;
        default: fail($sformatf("unknown run '%s'", test_name));
      endcase
-     finish_run();
+     if (run_selected != RUN_NONE) begin
 --- a/tb/lce_tb_pkg.sv
 +++ b/tb/lce_tb_pkg.sv
 @@ -10,10 +10,11 @@
@@ -1115,7 +1163,7 @@
    localparam logic [31:0] WINDOW_RESET = 32'h1000_0000;
    localparam logic [31:0] STATUS_CORE_RESET = 32'h1;
    localparam logic [31:0] STATUS_BUSY = 32'h2;
-@@ -72,6 +73,8 @@
+@@ -77,6 +78,8 @@
      longint accept_cycle;
      bit strict;
      longint serial;
@@ -1124,7 +1172,7 @@
    } expect_t;
  
    // Region of a position
-@@ -79,6 +82,16 @@
+@@ -84,6 +87,16 @@
      return ((row >> 8) & 15) * 16 + ((pair >> 7) & 15);
    endfunction
  

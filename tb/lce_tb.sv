@@ -210,6 +210,10 @@ module lce_tb;
   string closed_pixel_gaps [$];
   string closed_state_gaps [$];
   longint loose_outputs = 0;
+  longint tracked_serial = -1;
+  int tracked_pixel_outputs = 0;
+  int tracked_state_outputs = 0;
+  longint frame_end_edge = -1;
 
   // Expected entries still to come
   function automatic int pending_pairs();
@@ -245,19 +249,22 @@ module lce_tb;
   // Pixel source (link receiver)
 
   pixel_beat_t pixel_queue [$];
+  pixel_beat_t pixel_current;
   int pixel_idle_percent = 0;
   bit pixel_pause = 1'b0;
   longint pixel_accepted = 0;
+  longint pixel_probe_edge = -1;
+  bit sources_dropped = 1'b0;
   int state_start_waiting = 0;
   longint state_serial_accepted = -1;
 
   // Hold a frame start after a restart until the aligner has shown the state frame start for some cycles.
-  // A pixel start that meets the state start in the same or the next cycle may be dropped.
+  // A pixel start accepted at the edge that enters SYNC is emptied with the pixel buffer.
   function automatic bit pixel_may_send(input pixel_beat_t beat);
     if (beat.hold_for_state && state_start_waiting < 8) begin
       return 1'b0;
     end
-    if (state_serial_accepted < beat.wait_serial) begin
+    if (state_serial_accepted < beat.wait_serial || cycle < beat.not_before) begin
       return 1'b0;
     end
     return 1'b1;
@@ -275,18 +282,25 @@ module lce_tb;
 
     if (pix_in_tvalid && pix_in_tready) begin
       pixel_accepted <= pixel_accepted + 1;
+      if (pixel_current.probe) begin
+        pixel_probe_edge = cycle;
+      end
     end
 
     // Present the next beat
-    if (!pix_in_tvalid || pix_in_tready) begin
+    if (sources_dropped) begin
+      pix_in_tvalid <= 1'b0;
+    end else if (!pix_in_tvalid || pix_in_tready) begin
       if (pixel_queue.size() != 0 && !pixel_pause && pixel_may_send(pixel_queue[0])
           && $urandom_range(99) >= pixel_idle_percent) begin
         beat = pixel_queue.pop_front();
+        pixel_current = beat;
         pix_in_tvalid <= 1'b1;
         pix_in_tdata <= beat.data;
         pix_in_tuser <= beat.user;
         pix_in_tlast <= beat.last;
       end else begin
+        pixel_current.probe = 1'b0;
         pix_in_tvalid <= 1'b0;
         pix_in_tdata <= $urandom();
         pix_in_tuser <= 1'($urandom());
@@ -309,6 +323,8 @@ module lce_tb;
   longint next_serial = 0;
   longint override_limit = 0;
   role_t override_role = ROLE_DISCARD;
+  bit state_gap_next = 1'b0;
+  longint state_probe_edge = -1;
 
   // Expectation for an accepted state word
   function automatic void accept_state(input state_beat_t beat);
@@ -324,6 +340,12 @@ module lce_tb;
     state_accepted++;
     state_serial_accepted = beat.serial;
     last_state_accept_cycle = cycle;
+    if (beat.probe) begin
+      state_probe_edge = cycle;
+    end
+    if (beat.gap_after) begin
+      state_gap_next = 1'b1;
+    end
 
     case (role)
       ROLE_ADMIT: begin
@@ -365,10 +387,16 @@ module lce_tb;
       accept_state(state_current);
     end
 
-    // Present the next word
-    if (!st_in_tvalid || st_in_tready) begin
-      if (state_queue.size() != 0 && !state_pause && $urandom_range(99) >= state_idle_percent
-          && cycle - last_state_accept_cycle >= longint'(state_spacing)) begin
+    // Present the next word, after one idle cycle where a cut tail ends
+    if (sources_dropped) begin
+      st_in_tvalid <= 1'b0;
+    end else if (!st_in_tvalid || st_in_tready) begin
+      if (state_gap_next) begin
+        state_gap_next = 1'b0;
+        st_in_tvalid <= 1'b0;
+      end else if (state_queue.size() != 0 && !state_pause && $urandom_range(99) >= state_idle_percent
+                   && cycle - last_state_accept_cycle >= longint'(state_spacing)
+                   && cycle >= state_queue[0].not_before) begin
         state_current = state_queue.pop_front();
         st_in_tvalid <= 1'b1;
         st_in_tdata <= state_current.data;
@@ -433,6 +461,9 @@ module lce_tb;
                          pix_out_tlast));
         end else begin
           entry = expect_pixel.pop_front();
+          if (tracked_serial >= 0 && entry.serial >= tracked_serial) begin
+            tracked_pixel_outputs++;
+          end
           latency = cycle - 1 - entry.accept_cycle;
           $display("LATENCY pix_out pair %0d admitted %0d cycles %0d", entry.serial, entry.accept_cycle, latency);
           if (pix_out_tdata !== entry.pixel) begin
@@ -552,6 +583,10 @@ module lce_tb;
             entry = expect_state.pop_front();
             if (entry.frame_end) begin
               frames_expected++;
+              frame_end_edge = cycle;
+            end
+            if (tracked_serial >= 0 && entry.serial >= tracked_serial) begin
+              tracked_state_outputs++;
             end
             if (st_out_tdata !== entry.state) begin
               fail($sformatf("st_out word of state word %0d: %024h, expected %024h", entry.serial, st_out_tdata,
@@ -585,6 +620,36 @@ module lce_tb;
         && (pix_in_tready || st_in_tready || pix_out_tvalid || st_out_tvalid)) begin
       fail($sformatf("stream port active %0d cycles into rst_n (tready pix_in %0d st_in %0d, tvalid pix_out %0d st_out %0d)",
                      core_reset_cycles, pix_in_tready, st_in_tready, pix_out_tvalid, st_out_tvalid));
+    end
+  end
+
+  // Pixel stalls and tready rises
+  bit watch_pixel_ready = 1'b0;
+  int pixel_ready_stalls = 0;
+  int pixel_ready_rises = 0;
+  bit pixel_ready_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (watch_pixel_ready && pix_in_tvalid && !pix_in_tready) begin
+      pixel_ready_stalls++;
+    end
+    if (pix_in_tready && !pixel_ready_before) begin
+      pixel_ready_rises++;
+    end
+    pixel_ready_before = pix_in_tready;
+  end
+
+  // Edge at which a core reset acts, from pix_in_tready falling after the first edge with rst_n low
+  bit reset_watch = 1'b0;
+  longint reset_fall_edge = -1;
+  longint reset_edge = -1;
+
+  always @(posedge clk) begin
+    if (reset_watch && !rst_n && reset_fall_edge < 0) begin
+      reset_fall_edge = cycle;
+    end
+    if (reset_watch && reset_fall_edge >= 0 && reset_edge < 0 && !pix_in_tready) begin
+      reset_edge = cycle - 1;
     end
   end
 
@@ -986,6 +1051,8 @@ module lce_tb;
         pixel_beat.last = (pair == ROW_PAIRS - 1);
         pixel_beat.hold_for_state = hold_start && pixel_beat.user;
         pixel_beat.wait_serial = -1;
+        pixel_beat.not_before = 0;
+        pixel_beat.probe = 1'b0;
         state_beat.data = occupancy;
         state_beat.user = pixel_beat.user;
         state_beat.last = pixel_beat.last;
@@ -997,12 +1064,28 @@ module lce_tb;
         state_beat.row_end = pixel_beat.last;
         state_beat.frame_end = pixel_beat.last && row_offset == row_count - 1;
         state_beat.serial = next_serial;
+        state_beat.not_before = 0;
+        state_beat.probe = 1'b0;
+        state_beat.gap_after = 1'b0;
         next_serial++;
         stage_pixels.push_back(pixel_beat);
         stage_states.push_back(state_beat);
       end
     end
   endtask
+
+  // Cut a staged frame short, with the state source's pause after it
+  function automatic void cut_stage(input int length);
+    while (stage_pixels.size() > length) begin
+      void'(stage_pixels.pop_back());
+    end
+    while (stage_states.size() > length) begin
+      void'(stage_states.pop_back());
+    end
+    if (stage_states.size() != 0 && !stage_states[stage_states.size() - 1].last) begin
+      stage_states[stage_states.size() - 1].gap_after = 1'b1;
+    end
+  endfunction
 
   // Hand staged beats to both sources
   task automatic send_stage();
@@ -1024,7 +1107,9 @@ module lce_tb;
     end
   endtask
 
-  // Cut both sources to an old tail that ends before any frame start
+  // Cut both sources to an old tail that ends before any frame start.
+  // The aligner inspects only the word after a tlast or a gap for a frame start, so the state source
+  // pauses for a cycle after a tail that ends inside a row, as a restarted source would.
   task automatic keep_old_tail(input int state_keep, input int pixel_keep, input role_t role);
     int cut;
     cut = 0;
@@ -1033,6 +1118,11 @@ module lce_tb;
     end
     while (state_queue.size() > cut) begin
       void'(state_queue.pop_back());
+    end
+    if (cut == 0) begin
+      state_gap_next = 1'b1;
+    end else if (!state_queue[cut - 1].last) begin
+      state_queue[cut - 1].gap_after = 1'b1;
     end
     cut = 0;
     while (cut < pixel_queue.size() && cut < pixel_keep && !pixel_queue[cut].user) begin
@@ -1503,12 +1593,7 @@ module lce_tb;
         stage_states.delete(1200);
       end
     endcase
-    while (stage_pixels.size() > length) begin
-      void'(stage_pixels.pop_back());
-    end
-    while (stage_states.size() > length) begin
-      void'(stage_states.pop_back());
-    end
+    cut_stage(length);
     note(what);
     send_stage();
 
@@ -1522,7 +1607,7 @@ module lce_tb;
 
   task automatic run_framing();
     int regions [$];
-    watchdog_ns = 60000.0;
+    watchdog_ns = 110000.0;
     check_frames = 1'b0;
     window_regions(0, 1, regions);
     load_regions(regions, random_cases);
@@ -1537,11 +1622,14 @@ module lce_tb;
     wait_drained(8000, "last clean frame");
     check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "FRAME_ERROR after a clean frame");
     disable_and_drain("framing end");
+
+    // Frame after an error with pix_in ahead
+    error_lead_sweep(0);
   endtask
 
   task automatic run_enable();
     int regions [$];
-    watchdog_ns = 50000.0;
+    watchdog_ns = 160000.0;
     window_regions(0, 2, regions);
     load_regions(regions, random_cases);
 
@@ -1591,6 +1679,313 @@ module lce_tb;
     wait_drained(12000, "frame after the stall");
     check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "FRAME_ERROR after ENABLE changes");
     disable_and_drain("enable end");
+
+    // Frame starts in either order after ENABLE
+    write_register(ADDRESS_WINDOW, {3'b0, 13'd1, 4'b0, 12'd16});
+    enable_lead_sweep(16);
+
+    // Short ENABLE toggles with pix_in ahead
+    toggle_lead_sweep(16);
+  endtask
+
+  // Resynchronization
+
+  localparam longint HELD = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // End a run whose case failed, because its streams are then out of step
+  task automatic stop_on_failure(input string what);
+    if (failures != 0) begin
+      $display("BENCH FAIL [%s] stopping after the failed case: %s", test_name, what);
+      $error("bench failures");
+      $finish;
+    end
+  endtask
+
+  // Hold the first beats of a staged frame until enable_with_lead places them
+  function automatic void hold_stage_starts();
+    stage_pixels[0].not_before = HELD;
+    stage_states[0].not_before = HELD;
+  endfunction
+
+  // Count the outputs of the pairs from a state word on
+  function automatic void track_from(input longint serial);
+    tracked_serial = serial;
+    tracked_pixel_outputs = 0;
+    tracked_state_outputs = 0;
+  endfunction
+
+  // Set ENABLE, then present the held frame starts with the state start lead cycles after the
+  // pixel start, or -lead cycles before it. The pixel start is presented at the cycle returned.
+  task automatic enable_with_lead(input int lead, input string what, output longint start);
+    int waited;
+    start = -1;
+    if (pixel_queue.size() == 0 || state_queue.size() == 0 || !pixel_queue[0].user || !state_queue[0].user) begin
+      fail($sformatf("%s: the held frame starts are not next on both sources", what));
+      return;
+    end
+    write_register(ADDRESS_CTRL, 32'h1);
+    waited = 0;
+    @(negedge clk);
+    while (!pix_in_tready && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!pix_in_tready) begin
+      fail($sformatf("%s: pix_in_tready did not rise after ENABLE", what));
+    end
+    start = cycle + 2 + (lead < 0 ? -lead : 0);
+    pixel_queue[0].not_before = start;
+    state_queue[0].not_before = start + lead;
+    pixel_ready_stalls = 0;
+    watch_pixel_ready = 1'b1;
+  endtask
+
+  // Wait for every pair of the tracked frame on both outputs
+  task automatic wait_tracked_frame(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while ((tracked_pixel_outputs < ROW_PAIRS || tracked_state_outputs < ROW_PAIRS) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (tracked_pixel_outputs < ROW_PAIRS || tracked_state_outputs < ROW_PAIRS) begin
+      fail($sformatf("%s: %0d of the frame's %0d pairs left pix_out and %0d left st_out within %0d cycles", what,
+                     tracked_pixel_outputs, ROW_PAIRS, tracked_state_outputs, limit));
+    end
+  endtask
+
+  // Check the registers after the tracked frame, then clear ENABLE
+  task automatic finish_resync_case(input logic [31:0] frames_before, input bit frame_error, input string what);
+    int failures_before;
+    failures_before = failures;
+    watch_pixel_ready = 1'b0;
+    if (pixel_ready_stalls != 0) begin
+      fail($sformatf("%s: pix_in_tready was low in %0d cycles with a pixel beat waiting", what, pixel_ready_stalls));
+    end
+    wait_register(ADDRESS_FRAMES, frames_before + 1, 10, {"after ", what});
+    if (frame_error) begin
+      check_register(ADDRESS_STATUS, STATUS_FRAME_ERROR, STATUS_FRAME_ERROR, {"after ", what});
+      write_register(ADDRESS_STATUS, STATUS_FRAME_ERROR);
+    end
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, {"after ", what});
+    tracked_serial = -1;
+    if (failures == failures_before) begin
+      disable_and_drain(what);
+    end
+  endtask
+
+  // Restart the sources and the core after a failed case, so that the next sweep starts clean.
+  // A frame start can be left waiting at st_in, so the sources drop what they present.
+  task automatic restart_after_failure(input string what);
+    note({"restarting the sources and the core after the failed case: ", what});
+    pixel_queue.delete();
+    state_queue.delete();
+    watch_pixel_ready = 1'b0;
+    sources_dropped = 1'b1;
+    reset_window = 1'b1;
+    rst_n = 1'b0;
+    #32;
+    rst_n = 1'b1;
+    sources_dropped = 1'b0;
+    recover_from_reset(what);
+    write_register(ADDRESS_STATUS, STATUS_FRAME_ERROR);
+  endtask
+
+  // Sweep the frame starts after ENABLE, stopping at the first failed case
+  task automatic enable_lead_sweep(input int row);
+    int failures_before;
+    failures_before = failures;
+    for (int lead = -2; lead <= 20 && failures == failures_before; lead++) begin
+      enable_lead_case(row, lead);
+    end
+    if (failures == failures_before) begin
+      full_buffer_case(row);
+    end
+    if (failures != failures_before) begin
+      restart_after_failure("frame starts after ENABLE");
+    end
+  endtask
+
+  // Sweep the stream, the lead and the position of a wrong tlast, stopping at the second failed case
+  task automatic error_lead_sweep(input int row);
+    int failures_before;
+    int failed_cases;
+    failed_cases = 0;
+    for (int index = 0; index < 8 && failed_cases < 2; index++) begin
+      failures_before = failures;
+      error_lead_case(row, 2 + (index * 5) % 16, index % 2 == 1, 150 + index * 250);
+      if (failures != failures_before) begin
+        restart_after_failure("frame after a wrong tlast");
+        failed_cases++;
+      end
+    end
+  endtask
+
+  // Sweep the ENABLE toggles over the gap and the lead, stopping at the second failed case
+  task automatic toggle_lead_sweep(input int row);
+    int failures_before;
+    int failed_cases;
+    failed_cases = 0;
+    for (int gap = 0; gap < 4 && failed_cases < 2; gap++) begin
+      failures_before = failures;
+      toggle_lead_case(row, 2 + gap * 5, gap, 400 + gap * 450);
+      if (failures != failures_before) begin
+        restart_after_failure("frame after an ENABLE toggle");
+        failed_cases++;
+      end
+    end
+  endtask
+
+  // Start a frame with the state frame start first, so that only the resynchronization under test
+  // meets a pixel frame start ahead, then hold the second state word so that pix_in runs lead pairs
+  // ahead of st_in
+  task automatic start_with_pixels_ahead(input int lead, input string what);
+    longint start;
+    longint pixels_before;
+    longint states_before;
+    pixels_before = pixel_accepted;
+    states_before = state_accepted;
+    enable_with_lead(-8, what, start);
+    state_queue[1].not_before = start + lead;
+    while (cycle < start + lead + 8) begin
+      @(negedge clk);
+    end
+    note($sformatf("pix_in %0d pairs ahead of st_in", (pixel_accepted - pixels_before) - (state_accepted - states_before)));
+  endtask
+
+  function automatic string lead_text(input int lead);
+    if (lead < 0) begin
+      return $sformatf("st_in frame start %0d cycles ahead of pix_in", -lead);
+    end
+    return $sformatf("pix_in frame start %0d cycles ahead of st_in", lead);
+  endfunction
+
+  // One-row frame after ENABLE
+  task automatic enable_lead_case(input int row, input int lead);
+    logic [31:0] frames_before;
+    longint start;
+    string what;
+    what = {"ENABLE set, ", lead_text(lead)};
+    note(what);
+    read_register(ADDRESS_FRAMES, frames_before);
+    build_frame(row, 1, 1'b0);
+    hold_stage_starts();
+    track_from(stage_states[0].serial);
+    send_stage();
+    enable_with_lead(lead, what, start);
+    wait_tracked_frame(ROW_PAIRS + 200, what);
+    finish_resync_case(frames_before, 1'b0, what);
+  endtask
+
+  // Pixel frame start far ahead after ENABLE, so that pix_in fills the pixel buffer in SYNC
+  task automatic full_buffer_case(input int row);
+    logic [31:0] frames_before;
+    longint start;
+    longint pixels_before;
+    longint ahead;
+    string what;
+    what = {"ENABLE set, ", lead_text(600)};
+    note(what);
+    read_register(ADDRESS_FRAMES, frames_before);
+    build_frame(row, 1, 1'b0);
+    hold_stage_starts();
+    track_from(stage_states[0].serial);
+    send_stage();
+    pixels_before = pixel_accepted;
+    enable_with_lead(600, what, start);
+    watch_pixel_ready = 1'b0;
+    while (cycle < start + 590) begin
+      @(negedge clk);
+    end
+    ahead = pixel_accepted - pixels_before;
+    note($sformatf("pix_in ran %0d pairs ahead of st_in before pix_in_tready fell", ahead));
+    if (ahead != 512) begin
+      fail($sformatf("%s: pix_in ran %0d pairs ahead of st_in in SYNC, expected the 512 that the pixel buffer holds",
+                     what, ahead));
+    end
+    wait_tracked_frame(ROW_PAIRS + 800, what);
+    finish_resync_case(frames_before, 1'b0, what);
+  endtask
+
+  // Wrong tlast in mid-frame on one stream, and the frame after it
+  task automatic error_lead_case(input int row, input int lead, input bit on_state, input int position);
+    logic [31:0] frames_before;
+    string stream;
+    string what;
+    stream = on_state ? "st_in" : "pix_in";
+    what = $sformatf("tlast on %s pair %0d, st_in held %0d cycles behind pix_in", stream, position, lead);
+    note(what);
+    read_register(ADDRESS_FRAMES, frames_before);
+    build_frame(row, 1, 1'b0);
+
+    // Damage one beat. After a pixel error the words near it may be admitted or discarded.
+    if (on_state) begin
+      stage_states[position].last = 1'b1;
+      for (int pair = position + 1; pair < ROW_PAIRS; pair++) begin
+        stage_states[pair].role = ROLE_DISCARD;
+      end
+    end else begin
+      stage_pixels[position].last = 1'b1;
+      for (int pair = position - 24; pair < ROW_PAIRS; pair++) begin
+        stage_states[pair].role = ROLE_LOOSE;
+      end
+    end
+    hold_stage_starts();
+    send_stage();
+    build_frame(row, 1, 1'b0);
+    track_from(stage_states[0].serial);
+    send_stage();
+    start_with_pixels_ahead(lead, what);
+    wait_tracked_frame(2 * ROW_PAIRS + 200, what);
+    finish_resync_case(frames_before, 1'b1, what);
+  endtask
+
+  // ENABLE cleared in mid-frame and set again gap hclk cycles later, both streams running on
+  task automatic toggle_lead_case(input int row, input int lead, input int gap, input int cut);
+    logic [31:0] frames_before;
+    longint next_first;
+    longint admitted_start;
+    int rises;
+    int waited;
+    string what;
+    what = $sformatf("ENABLE cleared at pair %0d and set %0d hclk cycles later, st_in held %0d cycles behind pix_in",
+                     cut, gap, lead);
+    note(what);
+    read_register(ADDRESS_FRAMES, frames_before);
+    build_frame(row, 1, 1'b0);
+    hold_stage_starts();
+    send_stage();
+    build_frame(row, 1, 1'b0);
+    next_first = stage_states[0].serial;
+    track_from(next_first);
+    send_stage();
+    admitted_start = state_admitted;
+    start_with_pixels_ahead(lead, what);
+    wait_admitted(admitted_start + cut, 4000, what);
+
+    // Rest of the current frame may be admitted or discarded
+    override_role = ROLE_LOOSE;
+    override_limit = next_first;
+    rises = pixel_ready_rises;
+    watch_pixel_ready = 1'b0;
+    write_register(ADDRESS_CTRL, 32'h0);
+    repeat (gap) @(negedge hclk);
+    ahb_done_time = $realtime;
+    write_register(ADDRESS_CTRL, 32'h1);
+
+    // Watch pix_in from the return to SYNC
+    waited = 0;
+    while (pixel_ready_rises == rises && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (pixel_ready_rises == rises) begin
+      fail($sformatf("%s: pix_in_tready did not fall and rise again", what));
+    end
+    pixel_ready_stalls = 0;
+    watch_pixel_ready = 1'b1;
+    wait_tracked_frame(2 * ROW_PAIRS + 200, what);
+    finish_resync_case(frames_before, 1'b0, what);
   endtask
 
   // Core reset at its minimum length from random traffic
@@ -1650,9 +2045,16 @@ module lce_tb;
 
   task automatic run_core_reset();
     int regions [$];
-    watchdog_ns = 60000.0;
+    watchdog_ns = 100000.0;
+
+    // No event from the power-up reset, at once and after the parameter load
+    note("FRAMES and FRAME_ERROR after the power-up reset");
+    check_register(ADDRESS_FRAMES, 32'h0, '1, "after the power-up reset");
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "after the power-up reset");
     window_regions(32, 1, regions);
     load_regions(regions, random_cases);
+    check_register(ADDRESS_FRAMES, 32'h0, '1, "after the parameter load");
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "after the parameter load");
     for (int attempt = 0; attempt < 2; attempt++) begin
       ready_mode = READY_RANDOM;
       ready_percent = 70;
@@ -1671,6 +2073,234 @@ module lce_tb;
     write_register(ADDRESS_CTRL, 32'h1);
     wait_drained(8000, "frame after the core reset");
     disable_and_drain("core reset end");
+
+    // Events accepted just before a core reset
+    reset_event_sweep(32);
+
+    // No event from a fabric reset alone
+    note("a fabric reset alone with no event pending");
+    fabric_reset_pulse(1'b0);
+    wait_cycles(100);
+    check_register(ADDRESS_FRAMES, 32'h0, '1, "after a fabric reset alone");
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "after a fabric reset alone");
+  endtask
+
+  // Events at a core reset
+
+  int reset_delay = -1;
+
+  // Pulse rst_n for the minimum length, low from the edge numbered fall_edge on
+  task automatic core_reset_from(input longint fall_edge, input string what);
+    if (cycle > fall_edge) begin
+      fail($sformatf("%s: the rst_n fall was planned for edge %0d, which has passed", what, fall_edge));
+    end
+    while (cycle < fall_edge) begin
+      @(negedge clk);
+    end
+    reset_fall_edge = -1;
+    reset_edge = -1;
+    reset_watch = 1'b1;
+    reset_window = 1'b1;
+    watch_pixel_ready = 1'b0;
+    rst_n = 1'b0;
+    #32;
+    rst_n = 1'b1;
+    reset_watch = 1'b0;
+    if (reset_edge <= reset_fall_edge) begin
+      fail($sformatf("%s: pix_in_tready was low before the core reset acted", what));
+    end
+  endtask
+
+  // Forget the pairs that a core reset dropped and the beats left on both sources
+  task automatic recover_from_reset(input string what);
+    wait_status(STATUS_CORE_RESET | STATUS_BUSY, 32'h0, 50, {"CORE_RESET and BUSY low after ", what});
+    expect_pixel.delete();
+    expect_state.delete();
+    last_pushed_gap = 1'b0;
+    gap_pixel_markers = "";
+    gap_state_markers = "";
+    closed_pixel_gaps.delete();
+    closed_state_gaps.delete();
+    reset_window = 1'b0;
+    keep_old_tail(0, 0, ROLE_DISCARD);
+    check_register(ADDRESS_CTRL, 32'h0, '1, {"after ", what});
+  endtask
+
+  // Edges from the first edge with rst_n low to the edge where the core reset acts
+  task automatic measure_reset_delay();
+    logic [31:0] frames_before;
+    string what;
+    what = "a core reset alone with no event pending";
+    note(what);
+    read_register(ADDRESS_FRAMES, frames_before);
+    write_register(ADDRESS_CTRL, 32'h1);
+    wait_cycles(20);
+    if (!pix_in_tready) begin
+      fail("pix_in_tready low with ENABLE set and no traffic");
+    end
+    core_reset_from(cycle + 2, what);
+    reset_delay = int'(reset_edge - reset_fall_edge);
+    note($sformatf("rst_n low from edge %0d, the core reset acts at edge %0d", reset_fall_edge, reset_edge));
+    recover_from_reset(what);
+    wait_cycles(100);
+    check_register(ADDRESS_FRAMES, frames_before, '1, {"after ", what});
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, {"after ", what});
+  endtask
+
+  // Frame whose frame_end word is accepted on st_out planned edges before the core reset acts
+  task automatic frame_end_reset_trial(input int row, input int planned, output int measured);
+    logic [31:0] frames_before;
+    longint start;
+    longint present;
+    int waited;
+    string what;
+    what = $sformatf("frame_end word planned %0d edges before the core reset", planned);
+    note(what);
+    read_register(ADDRESS_FRAMES, frames_before);
+    build_frame(row, 1, 1'b0);
+    hold_stage_starts();
+    stage_states[ROW_PAIRS - 1].not_before = HELD;
+    send_stage();
+    enable_with_lead(-8, what, start);
+
+    // Hold the last state word, then admit it at a known edge
+    waited = 0;
+    while (!(state_queue.size() == 1 && !st_in_tvalid) && waited < ROW_PAIRS + 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (state_queue.size() != 1) begin
+      fail($sformatf("%s: the frame never reached its last state word", what));
+    end
+    present = cycle + 2;
+    state_queue[0].not_before = present;
+    frame_end_edge = -1;
+    core_reset_from(present + 1 + LATENCY + 1 + planned - reset_delay, what);
+    measured = frame_end_edge < 0 ? -1 : int'(reset_edge - frame_end_edge);
+    recover_from_reset(what);
+
+    // Frame counted when its frame_end word was accepted before the reset acted
+    if (measured < 1) begin
+      note($sformatf("frame_end word not accepted before the core reset acted (edge %0d, reset %0d)", frame_end_edge,
+                     reset_edge));
+      wait_register(ADDRESS_FRAMES, frames_before, 10, {"after ", what});
+    end else begin
+      what = $sformatf("a core reset that acted %0d edges after the frame_end word was accepted on st_out", measured);
+      note(what);
+      wait_register(ADDRESS_FRAMES, frames_before + 1, 10, {"after ", what});
+    end
+  endtask
+
+  // Wrong tlast on one stream, accepted planned edges before the core reset acts
+  task automatic wrong_tlast_reset_trial(input int row, input bit on_state, input int planned, output int measured);
+    longint start;
+    longint present;
+    longint probe_edge;
+    int position;
+    int waited;
+    string stream;
+    string what;
+    stream = on_state ? "st_in" : "pix_in";
+    what = $sformatf("tlast on %s planned %0d edges before the core reset", stream, planned);
+    note(what);
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, {"before ", what});
+    position = 600 + 40 * planned;
+    build_frame(row, 1, 1'b0);
+    hold_stage_starts();
+    if (on_state) begin
+      stage_states[position].last = 1'b1;
+      stage_states[position].probe = 1'b1;
+      stage_states[position].not_before = HELD;
+      for (int pair = position + 1; pair < ROW_PAIRS; pair++) begin
+        stage_states[pair].role = ROLE_DISCARD;
+      end
+    end else begin
+      stage_pixels[position].last = 1'b1;
+      stage_pixels[position].probe = 1'b1;
+      stage_pixels[position].not_before = HELD;
+      for (int pair = position; pair < ROW_PAIRS; pair++) begin
+        stage_states[pair].role = ROLE_LOOSE;
+      end
+    end
+    send_stage();
+    enable_with_lead(-8, what, start);
+
+    // Hold the damaged beat, then present it at a known edge
+    waited = 0;
+    while (waited < ROW_PAIRS) begin
+      if (on_state && state_queue.size() != 0 && state_queue[0].probe && !st_in_tvalid) begin
+        break;
+      end
+      if (!on_state && pixel_queue.size() != 0 && pixel_queue[0].probe && !pix_in_tvalid) begin
+        break;
+      end
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= ROW_PAIRS) begin
+      fail($sformatf("%s: the frame never reached the damaged beat", what));
+    end
+    present = cycle + 4;
+    if (on_state) begin
+      state_queue[0].not_before = present;
+    end else begin
+      pixel_queue[0].not_before = present;
+    end
+    pixel_probe_edge = -1;
+    state_probe_edge = -1;
+    core_reset_from(present + 1 + planned - reset_delay, what);
+    probe_edge = on_state ? state_probe_edge : pixel_probe_edge;
+    measured = probe_edge < 0 ? -1 : int'(reset_edge - probe_edge);
+    recover_from_reset(what);
+
+    // FRAME_ERROR set when the beat was accepted before the reset acted
+    if (measured < 1) begin
+      note($sformatf("damaged beat not accepted before the core reset acted (edge %0d, reset %0d)", probe_edge,
+                     reset_edge));
+    end else begin
+      what = $sformatf("a core reset that acted %0d edges after a wrong tlast was accepted on %s", measured, stream);
+      note(what);
+      check_register(ADDRESS_STATUS, STATUS_FRAME_ERROR, STATUS_FRAME_ERROR, {"after ", what});
+    end
+    write_register(ADDRESS_STATUS, STATUS_FRAME_ERROR);
+    check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, {"cleared after ", what});
+  endtask
+
+  // Sweep the events over the edges before the core reset, moving the plan by what was measured
+  task automatic reset_event_sweep(input int row);
+    int measured;
+    int planned;
+    int kind;
+    int last_offset;
+    bit covered [3][5];
+    string name [3];
+
+    name = '{"frame_end word on st_out", "wrong tlast on pix_in", "wrong tlast on st_in"};
+    foreach (covered[kind_index, offset]) begin
+      covered[kind_index][offset] = 1'b0;
+    end
+    measure_reset_delay();
+    stop_on_failure("measuring the core reset");
+    for (kind = 0; kind < 3; kind++) begin
+      last_offset = kind == 0 ? 3 : 4;
+      for (int offset = 1; offset <= last_offset; offset++) begin
+        planned = offset;
+        for (int attempt = 0; attempt < 3 && !covered[kind][offset]; attempt++) begin
+          if (kind == 0) begin
+            frame_end_reset_trial(row, planned, measured);
+          end else begin
+            wrong_tlast_reset_trial(row, kind == 2, planned, measured);
+          end
+          if (measured >= 1 && measured <= last_offset) begin
+            covered[kind][measured] = 1'b1;
+          end
+          planned += offset - measured;
+        end
+        if (!covered[kind][offset]) begin
+          fail($sformatf("no %s was accepted %0d edges before a core reset", name[kind], offset));
+        end
+      end
+    end
   endtask
 
   // Fabric reset of 8 cycles, released at a falling edge
@@ -2046,12 +2676,7 @@ module lce_tb;
     for (int pair = 6; pair < ROW_PAIRS; pair++) begin
       stage_states[pair].role = ROLE_DISCARD;
     end
-    while (stage_states.size() > 40) begin
-      void'(stage_states.pop_back());
-    end
-    while (stage_pixels.size() > 40) begin
-      void'(stage_pixels.pop_back());
-    end
+    cut_stage(40);
     send_stage();
     queue_frames(0, 1, 1, 1'b1);
     write_register(ADDRESS_CTRL, 32'h1);
@@ -2101,6 +2726,92 @@ module lce_tb;
 
   // Run selection
 
+  typedef enum int {
+    RUN_NONE,
+    RUN_WORKLOAD,
+    RUN_STALLS,
+    RUN_TREADY,
+    RUN_STARVED,
+    RUN_REGIONS,
+    RUN_FRAMING,
+    RUN_ENABLE,
+    RUN_CORE_RESET,
+    RUN_FABRIC_RESET,
+    RUN_REGS,
+    RUN_RANDOM
+  } run_t;
+
+  // Give each run a process of its own. Verilator copies a task that waits into the process that
+  // calls it, and one process that holds every run takes many minutes to compile.
+  run_t run_selected = RUN_NONE;
+  bit run_done = 1'b0;
+
+  initial begin
+    wait (run_selected == RUN_WORKLOAD);
+    run_workload();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_STALLS);
+    run_stalls();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_TREADY);
+    run_tready();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_STARVED);
+    run_starved();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_REGIONS);
+    run_regions();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_FRAMING);
+    run_framing();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_ENABLE);
+    run_enable();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_CORE_RESET);
+    run_core_reset();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_FABRIC_RESET);
+    run_fabric_reset();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_REGS);
+    run_regs();
+    run_done = 1'b1;
+  end
+
+  initial begin
+    wait (run_selected == RUN_RANDOM);
+    run_random();
+    run_done = 1'b1;
+  end
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2112,19 +2823,22 @@ module lce_tb;
     note($sformatf("seed %0d, clk period %0d ps", seed, clock_high_ps + clock_low_ps));
     start_up();
     case (test_name)
-      "workload": run_workload();
-      "stalls": run_stalls();
-      "tready": run_tready();
-      "starved": run_starved();
-      "regions": run_regions();
-      "framing": run_framing();
-      "enable": run_enable();
-      "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
-      "regs": run_regs();
-      "random": run_random();
+      "workload": run_selected = RUN_WORKLOAD;
+      "stalls": run_selected = RUN_STALLS;
+      "tready": run_selected = RUN_TREADY;
+      "starved": run_selected = RUN_STARVED;
+      "regions": run_selected = RUN_REGIONS;
+      "framing": run_selected = RUN_FRAMING;
+      "enable": run_selected = RUN_ENABLE;
+      "core_reset": run_selected = RUN_CORE_RESET;
+      "fabric_reset": run_selected = RUN_FABRIC_RESET;
+      "regs": run_selected = RUN_REGS;
+      "random": run_selected = RUN_RANDOM;
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
+    if (run_selected != RUN_NONE) begin
+      wait (run_done);
+    end
     finish_run();
   end
 

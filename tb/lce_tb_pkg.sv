@@ -46,6 +46,8 @@ package lce_tb_pkg;
     bit last;
     bit hold_for_state;
     longint wait_serial;
+    longint not_before;
+    bit probe;
   } pixel_beat_t;
 
   typedef struct {
@@ -60,6 +62,9 @@ package lce_tb_pkg;
     bit row_end;
     bit frame_end;
     longint serial;
+    longint not_before;
+    bit probe;
+    bit gap_after;
   } state_beat_t;
 
   typedef struct {
