@@ -530,8 +530,8 @@
    endtask
  
    task automatic run_framing();
-@@ -1989,10 +2266,12 @@
-   endtask
+@@ -2003,10 +2280,12 @@
+   end
  
    // Core reset at its minimum length from random traffic
 -  task automatic core_reset_pulse(input int regions [$]);
@@ -544,8 +544,8 @@
      note("rst_n asserted for 32 ns");
      reset_window = 1'b1;
      #($urandom_range(0, 3999) * 1ps);
-@@ -2015,6 +2294,13 @@
-     join
+@@ -2023,6 +2302,13 @@
+     wait (!core_reset_active);
  
      // Access in the first cycle after rst_n rises
 +    if (read_zero_first) begin
@@ -558,7 +558,7 @@
      read_register(ADDRESS_CTRL, data, 1'b0, SIZE_WORD, 1'b1);
      if (data[0]) begin
        fail("ENABLE still set after a core reset");
-@@ -2029,6 +2315,7 @@
+@@ -2037,6 +2323,7 @@
      wait_status(STATUS_CORE_RESET | STATUS_BUSY, 32'h0, 50, "CORE_RESET and BUSY low after rst_n");
      check_register(ADDRESS_CTRL, 32'h0, '1, "after the core reset");
      wait_register(ADDRESS_FRAMES, 32'(frames_expected), 10, "across the core reset");
@@ -566,7 +566,7 @@
      check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "after the core reset");
      wait_cycles(10);
      if (st_in_tready || pix_in_tready || st_out_tvalid || pix_out_tvalid) begin
-@@ -2050,6 +2337,7 @@
+@@ -2058,6 +2345,7 @@
      // No event from the power-up reset, at once and after the parameter load
      note("FRAMES and FRAME_ERROR after the power-up reset");
      check_register(ADDRESS_FRAMES, 32'h0, '1, "after the power-up reset");
@@ -574,7 +574,7 @@
      check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "after the power-up reset");
      window_regions(32, 1, regions);
      load_regions(regions, random_cases);
-@@ -2082,6 +2370,7 @@
+@@ -2090,6 +2378,7 @@
      fabric_reset_pulse(1'b0);
      wait_cycles(100);
      check_register(ADDRESS_FRAMES, 32'h0, '1, "after a fabric reset alone");
@@ -582,7 +582,7 @@
      check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "after a fabric reset alone");
    endtask
  
-@@ -2188,6 +2477,7 @@
+@@ -2196,6 +2485,7 @@
        what = $sformatf("a core reset that acted %0d edges after the frame_end word was accepted on st_out", measured);
        note(what);
        wait_register(ADDRESS_FRAMES, frames_before + 1, 10, {"after ", what});
@@ -590,7 +590,7 @@
      end
    endtask
  
-@@ -2307,7 +2597,7 @@
+@@ -2315,7 +2605,7 @@
    task automatic fabric_reset_pulse(input bit with_core);
      @(negedge hclk);
      hresetn = 1'b0;
@@ -599,7 +599,7 @@
      if (with_core) begin
        rst_n = 1'b0;
      end
-@@ -2328,6 +2618,7 @@
+@@ -2336,6 +2626,7 @@
      check_register(ADDRESS_CTRL, 32'h0, '1, what);
      check_register(ADDRESS_WINDOW, WINDOW_RESET, '1, what);
      check_register(ADDRESS_FRAMES, 32'h0, '1, what);
@@ -607,7 +607,7 @@
      check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, what);
    endtask
  
-@@ -2375,7 +2666,7 @@
+@@ -2383,7 +2674,7 @@
            #(step * step_ns);
            if (fabric) begin
              hresetn = 1'b0;
@@ -616,7 +616,7 @@
            end else begin
              rst_n = 1'b0;
            end
-@@ -2536,6 +2827,7 @@
+@@ -2544,6 +2835,7 @@
      check_register(ADDRESS_STATUS, 32'h0, '1, "STATUS");
      check_register(ADDRESS_WINDOW, WINDOW_RESET, '1, "WINDOW");
      check_register(ADDRESS_FRAMES, 32'h0, '1, "FRAMES");
@@ -624,7 +624,7 @@
  
      // Parameters for the frames below
      window_regions(0, 1, regions);
-@@ -2550,6 +2842,8 @@
+@@ -2558,6 +2850,8 @@
      write_register(ADDRESS_CTRL, 32'h1, 1'b1, SIZE_HALF);
      write_register(ADDRESS_CTRL, 32'h1, 1'b1, SIZE_DOUBLE);
      read_register(ADDRESS_ID, data, 1'b1, SIZE_HALF);
@@ -633,7 +633,7 @@
      write_register(param_address(0, 3, 0) + 16'h2, 32'hFFFF_FFFF, 1'b1);
      write_register(param_address(0, 3, 1), 32'hFFFF_FFFF, 1'b1, SIZE_BYTE);
      read_register(param_address(0, 3, 0), data, 1'b1, SIZE_HALF);
-@@ -2558,7 +2852,7 @@
+@@ -2566,7 +2860,7 @@
  
      // Unmapped addresses
      note("unmapped addresses");
@@ -642,7 +642,7 @@
      foreach (unmapped[index]) begin
        read_register(unmapped[index], data, 1'b1);
        write_register(unmapped[index], 32'h1, 1'b1);
-@@ -2568,8 +2862,10 @@
+@@ -2576,8 +2870,10 @@
      note("writes to read-only registers");
      write_register(ADDRESS_ID, 32'h0, 1'b1);
      write_register(ADDRESS_FRAMES, 32'h5, 1'b1);
@@ -653,7 +653,7 @@
  
      // WINDOW row counts
      note("WINDOW row counts");
-@@ -2636,6 +2932,8 @@
+@@ -2644,6 +2940,8 @@
      queue_frames(0, 1, 2, 1'b1);
      wait_drained(10000, "two frames");
      wait_register(ADDRESS_FRAMES, 32'd2, 8, "after two frames");
@@ -662,7 +662,7 @@
  
      // WINDOW and PARAM while BUSY
      note("WINDOW and PARAM while BUSY");
-@@ -2652,6 +2950,10 @@
+@@ -2660,6 +2958,10 @@
      wait_status(STATUS_BUSY, 32'h0, 100, "BUSY low");
      check_entry(1, 4);
      check_register(ADDRESS_WINDOW, {3'b0, 13'd1, 4'b0, 12'd0}, '1, "after refused writes");
@@ -673,7 +673,7 @@
      keep_old_tail(40, 40, ROLE_DISCARD);
  
      // Accesses during a core reset
-@@ -2665,6 +2967,7 @@
+@@ -2673,6 +2975,7 @@
      write_register(param_address(1, 4, 0), 32'h1234_5678, 1'b1);
      read_register(param_address(1, 4, 0), data, 1'b1);
      check_register(ADDRESS_ID, ID_VALUE, '1, "during a core reset");
@@ -681,7 +681,7 @@
      rst_n = 1'b1;
      wait_status(STATUS_CORE_RESET, 32'h0, 50, "CORE_RESET low");
      check_entry(1, 4);
-@@ -2724,6 +3027,427 @@
+@@ -2732,6 +3035,427 @@
      end
    endtask
  
@@ -1109,7 +1109,7 @@
    // Run selection
  
    typedef enum int {
-@@ -2738,7 +3462,9 @@
+@@ -2746,7 +3470,9 @@
      RUN_CORE_RESET,
      RUN_FABRIC_RESET,
      RUN_REGS,
@@ -1120,7 +1120,7 @@
    } run_t;
  
    // Give each run a process of its own. Verilator copies a task that waits into the process that
-@@ -2813,6 +3539,18 @@
+@@ -2821,6 +3547,18 @@
    end
  
    initial begin
@@ -1139,7 +1139,7 @@
      int seed;
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
-@@ -2834,6 +3572,8 @@
+@@ -2842,6 +3580,8 @@
        "fabric_reset": run_selected = RUN_FABRIC_RESET;
        "regs": run_selected = RUN_REGS;
        "random": run_selected = RUN_RANDOM;

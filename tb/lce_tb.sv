@@ -1988,6 +1988,20 @@ module lce_tb;
     finish_resync_case(frames_before, 1'b0, what);
   endtask
 
+  // Pulse rst_n for its minimum length beside the STATUS reads of core_reset_pulse
+  // A process of its own stands in for a fork, whose split by the sign-off build of the
+  // bench loses the fork's join state.
+  event core_reset_start;
+  bit core_reset_active = 1'b0;
+
+  initial forever begin
+    @(core_reset_start);
+    rst_n = 1'b0;
+    #32;
+    rst_n = 1'b1;
+    core_reset_active = 1'b0;
+  end
+
   // Core reset at its minimum length from random traffic
   task automatic core_reset_pulse(input int regions [$]);
     logic [31:0] data;
@@ -1996,23 +2010,17 @@ module lce_tb;
     note("rst_n asserted for 32 ns");
     reset_window = 1'b1;
     #($urandom_range(0, 3999) * 1ps);
-    fork
-      begin
-        rst_n = 1'b0;
-        #32;
-        rst_n = 1'b1;
-      end
-      begin
-        seen = 1'b0;
-        for (int attempt = 0; attempt < 3 && !seen; attempt++) begin
-          read_register(ADDRESS_STATUS, data);
-          seen = data[0];
-        end
-        if (!seen) begin
-          fail($sformatf("STATUS %08h during rst_n never showed CORE_RESET", data));
-        end
-      end
-    join
+    core_reset_active = 1'b1;
+    -> core_reset_start;
+    seen = 1'b0;
+    for (int attempt = 0; attempt < 3 && !seen; attempt++) begin
+      read_register(ADDRESS_STATUS, data);
+      seen = data[0];
+    end
+    if (!seen) begin
+      fail($sformatf("STATUS %08h during rst_n never showed CORE_RESET", data));
+    end
+    wait (!core_reset_active);
 
     // Access in the first cycle after rst_n rises
     read_register(ADDRESS_CTRL, data, 1'b0, SIZE_WORD, 1'b1);
