@@ -170,7 +170,8 @@ $(ROUTE):
 # Repair timing on the extracted routed database, rerouting only the nets that change while
 # every other wire is held
 # ECO_SPEF names other parasitics to repair against, such as sign-off's, and ECO_HOLD_MARGIN
-# another hold margin in ps.
+# another hold margin in ps. ECO_SCAN_ENABLE repairs the slew of the scan-enable tree first
+# (flow/lce/eco_scan_enable.tcl); the grade does that in its own repairs instead.
 # The check after routing releases any held net that a rerouted wire violates, and the next of
 # up to ECO_ATTEMPTS attempts reroutes it as well.
 # An ECO that changed no cell routes nothing and does not wait for the route lock, which another
@@ -178,10 +179,11 @@ $(ROUTE):
 ECO_ATTEMPTS ?= 3
 ECO_SPEF ?=
 ECO_HOLD_MARGIN ?=
-export ECO_SPEF ECO_HOLD_MARGIN
+ECO_SCAN_ENABLE ?= 1
+export ECO_SPEF ECO_HOLD_MARGIN ECO_SCAN_ENABLE
 $(eval $(call stamped,eco,$(ECO),$(FLOW_DIR)/lce/eco.tcl $(FLOW_DIR)/lce/eco_extract.tcl $(FLOW_DIR)/lce/eco_route.tcl \
-  $(FLOW_DIR)/lce/eco_lib.tcl $(FLOW_DIR)/lce/eco_check.tcl $(FLOW_SCRIPTS)/report_stages.tcl $(SETUP) $(CONSTRAINTS) $(ECO_SPEF),\
-  $(STAGE_SETTINGS) ECO_SPEF ECO_HOLD_MARGIN,route))
+  $(FLOW_DIR)/lce/eco_lib.tcl $(FLOW_DIR)/lce/eco_check.tcl $(FLOW_DIR)/lce/eco_scan_enable.tcl $(FLOW_SCRIPTS)/report_stages.tcl \
+  $(SETUP) $(CONSTRAINTS) $(ECO_SPEF),$(STAGE_SETTINGS) ECO_SPEF ECO_HOLD_MARGIN ECO_SCAN_ENABLE,route))
 $(ECO):
 	$(call run_stage,5_2_extract,$(FLOW_DIR)/lce/eco_extract.tcl)
 	$(call run_stage,5_3_eco,$(FLOW_DIR)/lce/eco.tcl)

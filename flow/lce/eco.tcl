@@ -53,6 +53,9 @@ foreach net [$block getNets] {
 # Fresh estimates would read slacks that the extraction does not show, and buffer thousands
 # of paths that already pass.
 global_route -start_incremental
+if {[info exists ::env(ECO_SCAN_ENABLE)] && $::env(ECO_SCAN_ENABLE) ne ""} {
+  source $flow_dir/lce/eco_scan_enable.tcl
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   set eco_hold_margin $::env(ECO_HOLD_MARGIN)
