@@ -420,3 +420,33 @@ something.
      - 0 (79 rerouted nets)
      - 11,213
      - 13-release-2.0
+   * - rep1
+     - the three releases from the repaired RTL at 858f4ea; stopped in routing after the grade's clock stage left +5.2 ps on ``st_out_tready`` to ``u_aligner.run_ready_reg``
+     - 86,771 (2.0)
+     - 0 (+5, clock stage)
+     - 0
+     - +15 (clock stage)
+     - not run
+     - not run
+     - 11,107 (2.0)
+     - 14-resynchronization
+   * - rep2
+     - the three releases from 08280f0: release 1.0 to its final stage (sign-off at 5f9c266: SIGNOFF FAIL lce, electrical, scan-enable slew 0.334 ns), release 2.0 through its ECO, release 1.1's functional ECO stopped
+     - 85,443 (1.0), 90,303 (2.0)
+     - 0 (+66.1 sign-off 1.0; +13 route 2.0)
+     - 0
+     - +8.1 (1.0); +12 (route 2.0)
+     - 0
+     - 0
+     - 10,974 (1.0), 11,446 (2.0)
+     - 14-resynchronization
+   * - fix10
+     - release 1.0's ECO and finishing stages rerun on rep2's database at c11150b (scan-enable repair): SIGNOFF PASS lce (28, ``--record``), own checks, views with every chain pin timed
+     - 85,445
+     - 0 (+66.9)
+     - 0
+     - +8.1 (FF, both modes)
+     - 0
+     - 0 (29 rerouted nets)
+     - 10,974
+     - 14-resynchronization

@@ -1,20 +1,20 @@
 name,figure,value
-lce,bench_cycles,22546
+lce,bench_cycles,22545
 lce,bench_pixels,45056
-lce,cell_area_um2,11173.3
+lce,cell_area_um2,10974.1
 lce,core_area_um2,28185.6
 lce,die_area_um2,28993.2
 lce,excepted_endpoints,258
 lce,exceptions,8
-lce,hold_slack_ns,0.006277
+lce,hold_slack_ns,0.008074
 lce,max_delays_ns,0.941
 lce,period_ns,0.941
-lce,power_mw,100.668
-lce,setup_slack_ns,0.040261
-lce,synth_cells,78470
-lce,throughput_gpix_s,2.1233
-lce,timed_endpoints,43078
-lce,wire_length_um,370680
+lce,power_mw,100.03
+lce,setup_slack_ns,0.066917
+lce,synth_cells,76883
+lce,throughput_gpix_s,2.1234
+lce,timed_endpoints,43074
+lce,wire_length_um,362821
 lce-1125,bench_cycles,22546
 lce-1125,bench_pixels,45056
 lce-1125,cell_area_um2,11212.5
