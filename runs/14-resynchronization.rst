@@ -183,12 +183,13 @@ Release 2.0's stages in rep2, each at 8 threads:
    stage=cts cells=88108 ... setup_ps=29 hold_ps=15 stage_spread_ps=26 slvt_pct=1.0
    stage=route cells=90285 ... setup_ps=13 hold_ps=12 stage_spread_ps=36 overflow=0 drc=0 runtime_s=6734
    stage=eco cells=90303 ... eco_cells=18 eco_nets=88 before_setup_ps=37 before_hold_ps=4
+   stage=final cells=90303 ... setup_ps=37 hold_ps=12 stage_spread_ps=50 fanout_max=11 slvt_pct=1.6 ir_vdd_pct=2.45 ir_vss_pct=2.29
 
 
 The ECO added 18 hold buffers. Its first routing attempt left one corner spacing on M4 between a
 rerouted net and the held net ``net6221``, which the check released, and the second attempt
-passed. The finishing stage was running when this record was written, and the grade's
-sign-off, own checks and views did not run.
+passed. The grade's sign-off, own checks and views did not run, since a sign-off of about 40
+minutes did not fit before the end of the session.
 
 What was not run
 ----------------

@@ -119,7 +119,9 @@ and the release runs before the repair are in `runs/13-release-2.0.rst`.
 Run rep2 built the grade from synthesis of the repaired, patched RTL: the clock stage kept +29 ps
 of setup at 888 ps (rel4: +26 ps), and detailed routing ended with +13 ps of setup, +12 ps of hold,
 no overflow and no violation (rel4: +16 ps and +14 ps). Its ECO added 18 hold buffers and
-rerouted 88 nets, passing its check on the second attempt. @@R20FINAL@@ Its sign-off, own checks
+rerouted 88 nets, passing its check on the second attempt. The finishing stage ended with +37 ps of setup and +12 ps of hold in the flow's own timing, SLVT
+cells at 1.6% and a static drop of 2.45% and 2.29% by the flow's estimate (rel4: +41 ps, +12 ps,
+1.6%). Its sign-off, own checks
 and views have not run on the repaired RTL, so release 2.0 is not signed off on it.
 
 ![Layout of release 2.0, coloured by unit](doc/images/lce_1125_layout.png)
