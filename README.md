@@ -136,9 +136,10 @@ stream pins.
 
 `signoff/pending` lists no item. These points stay open:
 
-- Release 1.1 is not yet rebuilt and signed off on the repaired RTL. Its functional ECO on
-  fix10's database of release 1.0 was still running when these figures were taken, and its
-  sign-off, own checks, full count range and views have not run. The tags `v1.0` and `v1.1`
+- Releases 1.1 and 2.0 are not yet signed off on the repaired RTL. Release 1.1's functional ECO
+  on fix10's database of release 1.0 was stopped at its first routing attempt, so its ECO,
+  sign-off, own checks and views have not run. Release 2.0's database from rep2 reached the
+  finishing stage, and its sign-off, own checks and views have not run. The tags `v1.0` and `v1.1`
   mark the releases as signed off before the repair, and `v2.0` is not set.
 - The new databases were signed off with `--record` only. The runs with the release bars
   (`--release`) and one uninterrupted `make signoff` of all three releases at one commit were
