@@ -189,8 +189,9 @@ stream pins.
   whatever the flop holds. `make demo-eco-bench-full` drops the hold register's bit 24 instead.
 
 CI (`.ci/run` on a clean clone with an empty HOME and the lock folder beside it) passed all 12
-steps on commit 5f9c266 in 1,810 seconds, at a lower priority beside the layout and sign-off runs.
-The commits after 5f9c266 change the ECO stage of release 1.x, the documents and the run records.
+steps on commit 5f9c266 in 1,810 seconds and on commit 4530de5 in 1,466 seconds, each at a lower
+priority beside the layout and sign-off runs. The commits after 4530de5 change only this README
+and the run record.
 
 ## Using the repository
 
