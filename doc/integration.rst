@@ -58,7 +58,10 @@ For placement and routing you read ``lce.lef`` and one Liberty view for each cor
 LVS you take the block from ``lce.gds``. To time the block in its context you read ``lce.v`` and
 ``lce.spef`` with the kit's libraries and the two SRAM views, together with the constraint file of
 the mode and corner. Each constraint file reads on ``lce.v`` alone, without any script of this
-repository.
+repository. Each ends in ``set_propagated_clock [all_clocks]``, because ``lce.v`` carries the
+block's clock trees and the port delays rest on propagated arrivals: with ideal clocks, the
+shift file of release 1.0 (run fix10) showed hold misses of up to 150.3 ps at the output ports at
+SS, which are the insertion delay and not the block.
 
 Liberty views
 -------------
@@ -88,7 +91,10 @@ Three pins differ from the rest.
 * ``scan_en`` has setup and hold arcs to ``clk`` and ``hclk``, because the functional mode leaves it
   free in the views. A Liberty model cannot carry a case analysis into the block, so either meet
   these arcs or hold ``scan_en`` low and set them false in your functional mode. The same holds for
-  ``scan_in`` and ``scan_out``, which the functional mode times on ``clk`` like the streams.
+  ``scan_in`` and ``scan_out``, which the functional mode times on ``clk`` like the streams. On
+  release 1.0's views of run fix10, ``lce_func.sdc`` read on ``lce.v`` and ``lce.spef`` showed the
+  paths from ``scan_en`` to its 10,391 flops and the clock gates missing setup by up to 150.2 ps
+  at SS against the 425 ps budget, so hold ``scan_en`` low in the functional mode, as sign-off does.
 
 View check
 ----------
@@ -110,9 +116,13 @@ SS and FF. ``make handoff`` runs it last. It fails on any of the following:
 * a constraint file that reads outside the hand-off, drops a line of the block's SDC other than the
   shift mode's case analysis on ``scan_en``, resolves one clock on two different arrivals or on one
   outside the clock's insertion delay range, or gives a warning when read on ``lce.v``,
+* a constraint file that leaves a clock ideal, since ``lce.v`` carries the clock trees and every
+  port delay rests on a propagated arrival,
 * a shift constraint file that holds ``scan_en`` by case analysis, or under which a pin of the scan
   chains has no hold check on ``lce.v`` and ``lce.spef``: the SI and SE pins of every scan flop, the
   test enable of every clock gate, the D pin of each lockup latch and every ``scan_out`` port,
+* a shift constraint file under which a path from ``scan_en``, or any other path, misses setup or
+  hold on ``lce.v`` and ``lce.spef``,
 * a README that does not list every view and the commit.
 
 On the views of run r5 the check passed. It found 398 signal pins agreeing in every view, 1,218
@@ -120,8 +130,9 @@ figures in each Liberty view within 5 ps of flat timing (every difference was be
 ``htrans[0]`` as the only port without arcs, as in flat timing. On the views of run r4,
 ``make check-views-demo`` showed it failing on a LEF without ``st_out_tready``, a setup figure of
 ``st_out_tready`` moved by 20 ps and a pin table with the east pin groups swapped.
-``make demo-views-shift`` shows the scan-chain hold check failing on three scan flops and a clock
-gate with ``scan_en`` held high, and passing with it free.
+``make demo-views-shift`` shows the shift part of the check on three scan flops and a clock gate:
+it fails with ``scan_en`` held high, with the clock left ideal and with ``scan_en`` arriving 9.99 ns
+into the 10 ns period, and passes with ``scan_en`` free in its budget.
 
 
 Outline and pins
@@ -713,7 +724,8 @@ With ``scan_en`` held at 1, OpenSTA passes no clock through the kit's clock gate
 is conditional on the enables, so the flops behind them, most of the block, would have no setup or
 hold check. Do not add a case analysis on ``scan_en`` to your shift mode. The tester switches
 ``scan_en`` on the test clock before and after each capture, so it must meet its 2.0 ns budget like
-``scan_in``.
+``scan_in``. The view check of ``make handoff`` fails if a path from ``scan_en``, or any path of
+the shift files, misses setup or hold on ``lce.v`` and ``lce.spef``.
 
 
 Power and IR drop

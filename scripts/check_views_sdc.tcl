@@ -48,7 +48,19 @@ if {[catch {
   if {![llength $clocks]} {
     fail "$sdc_file creates no clock"
   }
-  set read_verdict "$sdc_file reads on lce.v with clocks $clocks and no warning"
+
+  # Find the clocks left ideal
+  # lce.v carries the block's clock trees and every port delay rests on a propagated arrival.
+  set ideal {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} {
+      lappend ideal [get_name $clock]
+    }
+  }
+  if {[llength $ideal]} {
+    fail "$sdc_file leaves [join $ideal {, }] ideal, so the clock trees of lce.v are not timed"
+  }
+  set read_verdict "$sdc_file reads on lce.v with clocks $clocks propagated and no warning"
   if {![string match shift* $::env(MODE)]} {
     puts "check_views_sdc PASS: $read_verdict"
     exit 0
@@ -131,7 +143,37 @@ if {[catch {
     fail "$sdc_file leaves $count of [llength $pins] chain pins on lce.v untimed for hold $wires\
       ([join $summary {, }]), such as [join $examples {, }]"
   }
-  puts "check_views_sdc PASS: $read_verdict, and all [llength $pins] chain pins have a hold check $wires"
+  puts "All [llength $pins] chain pins have a hold check $wires"
+
+  # Measure the worst setup and hold slack of the view, and of the paths from scan_en alone
+  # The tester switches scan_en before and after each capture, so it must meet its budget.
+  set slacks {}
+  foreach side {max min} check {setup hold} {
+    foreach {scope from} [list $scan_enable_port [list -from [get_ports $scan_enable_port]] all {}] {
+      set where [expr {$scope eq "all" ? "on lce.v" : "from $scope"}]
+      set worst ""
+      foreach path_end [find_timing_paths {*}$from -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        if {[$path_end is_unconstrained]} {
+          continue
+        }
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set endpoint [get_full_name [$path_end pin]]
+        }
+      }
+      if {$worst eq ""} {
+        fail "$sdc_file gives no $check path $where $wires"
+      }
+      if {$worst < 0} {
+        fail [format "%s misses %s by %.1f ps at %s, worst %s %s" $sdc_file $check [expr {-$worst}] $endpoint \
+          $where $wires]
+      }
+      lappend slacks [format "%s %s %.1f ps" [expr {$scope eq "all" ? "worst" : $scope}] $check $worst]
+    }
+  }
+  puts "check_views_sdc PASS: $read_verdict, all [llength $pins] chain pins have a hold check $wires,\
+    and no path misses: [join $slacks {, }]"
 
 } message]} {
   fail "stopped: $message"

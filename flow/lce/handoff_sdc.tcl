@@ -138,6 +138,15 @@ if {$resolved == 0} {
   error "no port delay found in $sdc_file"
 }
 
+# Propagate the clocks through the trees that lce.v and lce.spef carry
+# The block's SDC leaves them ideal, because the flow propagates them from the clock stage on.
+# Every port delay above rests on a propagated arrival, so with ideal clocks each port's hold
+# check would be off by the insertion delay.
+lappend output_lines "" \
+  "# Propagate the clocks through the block's clock trees in lce.v and lce.spef. The port delays" \
+  "# above rest on propagated arrivals, so time this file with propagated clocks only." \
+  "set_propagated_clock \[all_clocks\]"
+
 set out_file $handoff_dir/lce_$mode[dict get $suffixes $corner].sdc
 set handle [open $out_file w]
 puts $handle [join $output_lines \n]

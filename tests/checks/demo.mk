@@ -101,7 +101,8 @@ demo-scan:
 	  python3 tests/scan/run_scan.py --work $(DEMO_DIR)/scan --netlist tests/cases/scan_chains.v \
 	  --chains tests/cases/scan_chains.txt --count 2)
 
-# A clock gate in front of two of three scan flops, with scan_en held high and then free
+# A clock gate in front of two of three scan flops, with scan_en held high, free with the clock
+# left ideal, free and too late for its flops, and free
 # The shift part of the view check reads lce.v and lce_shift.sdc of a hand-off folder, so each
 # case gets a folder of its own.
 VIEWS_SHIFT_DIR = $(DEMO_DIR)/views_shift
@@ -110,11 +111,15 @@ views_shift_check = env FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(VIEWS_SHIFT_DIR)/$(
 
 demo-views-shift:
 	@rm -rf $(VIEWS_SHIFT_DIR)
-	@for case in held free; do \
+	@for case in held ideal late free; do \
 	  mkdir -p $(VIEWS_SHIFT_DIR)/$$case; \
 	  cp tests/cases/views_shift_gated.v $(VIEWS_SHIFT_DIR)/$$case/lce.v; \
 	  cp tests/cases/views_shift_$$case.sdc $(VIEWS_SHIFT_DIR)/$$case/lce_shift.sdc; \
 	done
 	$(call expect_failure,check_views_shift_held,check_views_sdc FAIL: .*leaves 7 of 8 chain pins on lce.v untimed,600,\
 	  $(call views_shift_check,held))
+	$(call expect_failure,check_views_shift_ideal,check_views_sdc FAIL: .*leaves scan_clk ideal,600,\
+	  $(call views_shift_check,ideal))
+	$(call expect_failure,check_views_shift_late,check_views_sdc FAIL: .*misses setup by .* ps at .*/SE. worst from scan_en,600,\
+	  $(call views_shift_check,late))
 	$(call expect_pass,check_views_shift_free,600,$(call views_shift_check,free))

@@ -208,7 +208,7 @@ command, which is the project's sign-off. The ASAP7 platform is read in place fr
 | `make adopt-stamps` | stamps the targets that a build folder made before the stamps already holds (see below) |
 | `make demo-eco-guards` | the ECO routing session's guards, each on a bad input spoiled from the routed database (`ECO_DEMO_ODB`) |
 | `make grade-demo-eco-confirm` | the grade's ECO check, which confirms each marker in a window of its own (`grade/eco_confirm.tcl`), on a short added to a copy of the grade's routed database (`GRADE_DEMO_ODB`); passes only when the check fails with the short confirmed |
-| `make demo-views-shift` | the view check's scan-chain hold check on three scan flops and a clock gate (`tests/cases/views_shift_*`), which must fail with `scan_en` held high and pass with it free |
+| `make demo-views-shift` | the shift part of the view check on three scan flops and a clock gate (`tests/cases/views_shift_*`), which must fail with `scan_en` held high, with the clock ideal and with `scan_en` too late for its flops, and pass with `scan_en` free in its budget |
 | `make demo-eco-bench-full` | the full count range run of release 1.1 on a bench whose hold register drops bit 24, which must fail |
 | `make eco-picture` | draws the cells that release 1.1's ECO added over release 1.0's layout |
 | `make signoff` | rebuilds the three releases to GDS and signs them off: `release-signoff` runs `signoff run signoff/lce.toml`, the own checks, the mutant proof, the random-start bench and the hand-off views of release 1.0, `eco-signoff` runs `signoff run signoff/lce_eco.toml`, the own checks, the full count range (`eco-bench-full`) and the views of release 1.1, and `grade-signoff` builds release 2.0 and runs `signoff run signoff/lce_1125.toml`, its own checks and its path report, after which `grade-handoff` writes its views; with `SIGNOFF_RELEASE=1` each sign-off run records its figures (`--record`) and a second run applies the release bars (`--release`, into `build/signoff/NAME-release`); `make -j3` runs the releases side by side (set `SIGNOFF_JOBS` to a third of the threads), and detailed routes and ECO routes wait for one another on `build/route.lock` |
