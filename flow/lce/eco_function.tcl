@@ -1045,6 +1045,34 @@ set added [expr {[llength [$block getInsts]] - $start_cells}]
 puts "The ECO added $added cells and reroutes [dict size $touched] nets"
 global_route -end_incremental
 
+# Route globally the rerouted nets that have no guide
+# The incremental global routing above routes only the nets whose pins changed, and keeps the
+# guides that the start database holds for the others. A start database whose ECO stage routed
+# some nets holds guides for those nets alone, since eco_route.tcl drops the guides of every net
+# that it holds, and detailed routing leaves a net without guides unrouted.
+set unguided {}
+dict for {name net} $touched {
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided $net
+  }
+}
+if {[llength $unguided] > 0} {
+  foreach net $unguided {
+    grt::add_net_to_route $net
+  }
+  global_route
+  set missing {}
+  foreach net $unguided {
+    if {[llength [$net getGuides]] == 0} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "[llength $missing] rerouted nets still have no route guide: [lrange $missing 0 9]"
+  }
+  puts "Routed globally [llength $unguided] rerouted nets that had no guide"
+}
+
 # Find the access points of the new pins here, for the routing session
 global_connect
 pin_access
