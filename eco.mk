@@ -81,7 +81,7 @@ $(ECO_FUNCTION):
 	@echo "Running eco_patch"
 	@python3 flow/lce/eco_patch.py --old $(SYNTH) --new $(ECO_SYNTH) --out $(ECO_FUNCTION_DIR)/patch.tcl
 	@echo "Running eco_function"
-	@BUILD_DIR=$(ECO_FUNCTION_DIR) RUN_NAME=$(RUN_NAME)-eco ECO_START_ODB=$(ECO) \
+	@BUILD_DIR=$(ECO_FUNCTION_DIR) RUN_NAME=$(RUN_NAME)-eco ECO_START_ODB=$(ECO) ECO_GUIDE_ODB=$(ROUTE) \
 	  ECO_START_SPEF=$(basename $(FINAL)).spef ECO_PATCH=$(ECO_FUNCTION_DIR)/patch.tcl \
 	  ECO_HOLD_MARGIN=$(ECO_FUNCTION_HOLD_MARGIN) \
 	  $(OPENROAD) flow/lce/eco_function.tcl > $(ECO_FUNCTION_DIR)/logs/eco_function.log 2>&1 || \

@@ -22,6 +22,43 @@ foreach scene [get_scenes] {
 }
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Give each net without guides those of release 1.0's route stage
+# Release 1.0's ECO stage drops the guides of every net that its routing holds (eco_route.tcl),
+# so its database keeps guides only for the nets that it rerouted. The incremental global
+# routing below takes every other net along its guides, detailed routing leaves a net without
+# guides unrouted, and the later attempts, eco_guides.tcl and the timing ECO read each net's
+# guides from the file that this session writes. The route stage's guides are those that the
+# held wires were routed along.
+set guide_start [clock seconds]
+set guide_db [odb::dbDatabase_create]
+odb::read_db $guide_db $::env(ECO_GUIDE_ODB)
+set guide_block [[$guide_db getChip] getBlock]
+set tech [$db getTech]
+set guided_nets 0
+set copied_guides 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getGuides]] > 0} {
+    continue
+  }
+  set source_net [$guide_block findNet [$net getName]]
+  if {$source_net eq "NULL"} {
+    continue
+  }
+  foreach guide [$source_net getGuides] {
+    set via_layer [$guide getViaLayer]
+    if {$via_layer ne "NULL"} {
+      set via_layer [$tech findLayer [$via_layer getName]]
+    }
+    odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer [$guide getBox] \
+      [$guide isCongested]
+    incr copied_guides
+  }
+  incr guided_nets
+}
+odb::dbDatabase_destroy $guide_db
+puts "Took $copied_guides guides of $guided_nets nets from $::env(ECO_GUIDE_ODB) in\
+  [expr {[clock seconds] - $guide_start}] s"
 source $patch_file
 
 # Odb keeps brackets in names escaped
@@ -1045,20 +1082,26 @@ set added [expr {[llength [$block getInsts]] - $start_cells}]
 puts "The ECO added $added cells and reroutes [dict size $touched] nets"
 global_route -end_incremental
 
-# Route globally the rerouted nets that have no guide
-# The incremental global routing above routes only the nets whose pins changed, and keeps the
-# guides that the start database holds for the others. A start database whose ECO stage routed
-# some nets holds guides for those nets alone, since eco_route.tcl drops the guides of every net
-# that it holds, and detailed routing leaves a net without guides unrouted.
+# Route globally every net that still has no guide
+# The incremental global routing above routes only the nets whose pins changed. A net whose
+# wires were dropped and that has no guide from either database is routed here, and a net that
+# keeps its wires but has no guide stops the ECO, since any held net may be released later.
 set unguided {}
-dict for {name net} $touched {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend unguided $net
   }
 }
 if {[llength $unguided] > 0} {
+  set rerouted 0
   foreach net $unguided {
     grt::add_net_to_route $net
+    if {[dict exists $touched [$net getName]]} {
+      incr rerouted
+    }
   }
   global_route
   set missing {}
@@ -1068,9 +1111,9 @@ if {[llength $unguided] > 0} {
     }
   }
   if {[llength $missing] > 0} {
-    error "[llength $missing] rerouted nets still have no route guide: [lrange $missing 0 9]"
+    error "[llength $missing] nets still have no route guide: [lrange $missing 0 9]"
   }
-  puts "Routed globally [llength $unguided] rerouted nets that had no guide"
+  puts "Routed globally [llength $unguided] nets that had no guide, $rerouted of them rerouted here"
 }
 
 # Find the access points of the new pins here, for the routing session
