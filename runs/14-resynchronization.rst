@@ -199,3 +199,37 @@ three releases at one commit, release 1.1's ECO, sign-off, own checks and views,
 2.0's own checks, path report and views were not made. The next run rebuilds release 1.0's ECO
 stage only if its inputs change, reruns release 2.0's ECO stage (``flow/lce/eco.tcl`` changed
 in c11150b, with nothing new for the grade), and builds release 1.1 on fix10's database.
+
+Runs fix11 and fix12
+--------------------
+
+Run fix11 is fix10's folder at commit abc2915 with rep2's folder of release 2.0
+(``build/lce_1125``) copied in, running ``make -k -j3 --output-sync=target signoff
+SIGNOFF_RELEASE=1 SIGNOFF_JOBS=4``. The stamps reran release 2.0's ECO stage only
+(``flow/lce/eco.tcl changed; flow/lce/eco_scan_enable.tcl added``) and release 1.1's functional
+ECO, which had no database:
+
+.. code-block:: text
+
+   SIGNOFF PASS lce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   stage=eco cells=90303 ... eco_cells=18 eco_nets=88 before_setup_ps=37 before_hold_ps=4 held_nets=90873 released_nets=1 eco_route_s=541 drc=0 eco_check=89 runtime_s=768
+   SIGNOFF PASS lce-1125: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lce-1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   check_stage_balance PASS: stage slack spread 49.5 ps (L8 65.4 ps to L9 114.9 ps), limit 89 ps
+   check_scan PASS: 16 chains, 10467 flops, each shifts with its listed length
+
+Release 2.0's ECO stage gave rep2's figures line except its run times, and its finishing stage
+did not rerun. Release 2.0's sign-off figures: setup +35.6 ps (func, SS), hold +12.0 ps (FF),
+106.7 mW at TT, IR drop 1.03%, clock slew 41.9 ps, 90,303 placed cells. Release 1.0's record
+run wrote the figures of fix10 unchanged.
+
+Release 1.1's functional ECO stopped at its first routing attempt: ``the ECO left 2129 nets
+unrouted``. Release 1.0's ECO database keeps route guides for 30 of 86,105 signal nets, since
+its routing drops the guides of every net that it holds, and the 2,130 nets that the functional
+ECO reroutes because their wires cross an added cell had none. Run fix12, a clone of commit
+1d0c929 with fix10's folder of release 1.0, routed all 3,017 nets in its first attempt, whose
+check released 25 held nets; the second attempt stopped with ``net _000257_ has no guides``.
+Commit a31698d takes the guides of release 1.0's route stage for every net without guides. Run
+fix12 restarted at a31698d and was running when the session ended; release 1.1 has no database
+on the repaired RTL.

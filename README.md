@@ -9,7 +9,7 @@ scan on 16 chains. Release 1.1 adds the ZERO_PIXELS register, and release 2.0 is
 function closed at 1.125 GHz (888 ps) for a 64 frames/s mode of the panel. The RTL was repaired
 at commit 08280f0, so that each input stream resumes at its own next frame start after a
 resynchronization and a frame end or a marker mismatch accepted just before a core reset is still
-counted. Release 1.0 is signed off on the repaired RTL, and releases 1.1 and 2.0 are not yet (see
+counted. Releases 1.0 and 2.0 are signed off on the repaired RTL, and release 1.1 is not yet (see
 Status).
 
 ![Layout of lce, coloured by unit](doc/images/lce_layout.png)
@@ -28,9 +28,12 @@ Release 1.0's figures come from run fix10 on the RTL of commit 08280f0
 folder on a clean clone of 08280f0, and run fix10 took rep2's build folder and reran its ECO and
 finishing stages at commit c11150b, which repairs the slew of the scan-enable tree. Sign-off ran
 at c11150b with `--record`, and the figures are the ones it wrote into `runs/signoff.csv`. The own
-checks and the views ran on the same database at the same commit. Releases 1.1 and 2.0 have no
-signed-off database on the repaired RTL yet (see Status). Their figures before the repair are in
-`runs/12-release-1.1.rst` and `runs/13-release-2.0.rst`, and `runs/signoff.csv` still holds them.
+checks and the views ran on the same database at the same commit. Run fix11 signed the same
+database off again at commit abc2915 with `--record` (the same figures) and with `--release`.
+Release 2.0 is signed off on the repaired RTL in run fix11 (see Status), and `runs/signoff.csv`
+holds its new figures. Release 1.1 has no signed-off database on the repaired RTL yet. Its
+figures before the repair are in `runs/12-release-1.1.rst`, and the `lce-eco` rows of
+`runs/signoff.csv` still hold them.
 
 | Target | Specification | Release 1.0 (fix10) | Met |
 |---|---|---|---|
@@ -81,6 +84,13 @@ shift, and the clock-tree report), the random-start bench passed 55 runs, and `m
 are the same. `make handoff` wrote the views and their check passed, with all
 20,829 scan-chain pins timed for hold in both hand-off shift files with `lce.spef`.
 
+Run fix11 (`make -k -j3 signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=4` at commit abc2915 on fix10's
+folder, with rep2's folder of release 2.0 copied in) reran nothing of release 1.0's stages. Its
+sign-off ended `SIGNOFF PASS lce: 28 passed` with `--record`, writing the same figures, and
+`SIGNOFF PASS lce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with
+`--release`. The own checks, `make prove-mutants`, the random-start bench (55 runs) and the
+views with their check passed again.
+
 The tag `v1.0` stays at commit 718b141, the release as first signed off on the RTL before the
 repair (run rel1, `runs/08-release.rst`).
 
@@ -94,7 +104,16 @@ sign-off's bench, coverage and mutant checks in CI, and the full count range pas
 (`ZERO_PIXELS 07000000 after frame 131`). Run rep2's functional ECO was stopped when release
 1.0's ECO changed, and in fix10 the functional ECO on the repaired database (`The ECO added 688
 cells and reroutes 3017 nets`) was stopped at its first routing attempt to leave the machine to
-the sign-off runs. Its ECO, sign-off, own checks and views are the next run.
+the sign-off runs. In run fix11 at commit abc2915 the first routing attempt ended with no
+violation but left 2,129 nets unrouted. Release 1.0's ECO stage now routes nets, and its routing
+drops the guides of every net that it holds, so release 1.0's database keeps guides for 30 of
+86,105 nets, and the nets that the functional ECO rerouted only because they cross an added
+cell had none. Commit 1d0c929 routes those globally. The first attempt of run fix12 then routed
+all 3,017 nets, and the second stopped on a held net without guides that the check had released
+(`net _000257_ has no guides`). Commit a31698d gives every net without guides the guides of
+release 1.0's route stage, as before the repair; a probe on fix10's databases gave guides to all
+86,104 nets. Run fix12's functional ECO at a31698d was running at the end of the session, so
+release 1.1's ECO, sign-off, own checks and views on the repaired RTL have not run.
 
 The tag `v1.1` stays at commit 15a70e1, the release as signed off on the RTL before the repair
 (run rc2, `runs/12-release-1.1.rst`).
@@ -121,8 +140,15 @@ of setup at 888 ps (rel4: +26 ps), and detailed routing ended with +13 ps of set
 no overflow and no violation (rel4: +16 ps and +14 ps). Its ECO added 18 hold buffers and
 rerouted 88 nets, passing its check on the second attempt. The finishing stage ended with +37 ps of setup and +12 ps of hold in the flow's own timing, SLVT
 cells at 1.6% and a static drop of 2.45% and 2.29% by the flow's estimate (rel4: +41 ps, +12 ps,
-1.6%). Its sign-off, own checks
-and views have not run on the repaired RTL, so release 2.0 is not signed off on it.
+1.6%). Run fix11 at commit abc2915 reran its ECO stage, since `flow/lce/eco.tcl` changed, and
+the stage gave the same figures line as rep2 (18 cells, 88 nets, check passed on the second
+attempt); the finishing stage did not rerun, since the ECO database came out as before. Its
+sign-off ended `SIGNOFF PASS lce-1125: 28 passed` with `--record` (setup +35.6 ps at SS, hold
++12.0 ps at FF, 106.7 mW at TT, IR drop 1.03%, clock slew 41.9 ps) and `SIGNOFF PASS lce-1125:
+29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `--release`. `make
+grade-checks` passed (stage balance 49.5 ps, L8 65.4 ps to L9 114.9 ps, against 89 ps; 16 chains
+of 10,467 flops that each shift) and `make grade-paths GRADE_PATH_STAGE=final` ran. Its views
+were not written in fix11, because `make signoff` builds them after release 1.1, which failed.
 
 ![Layout of release 2.0, coloured by unit](doc/images/lce_1125_layout.png)
 
@@ -136,25 +162,19 @@ stream pins.
 
 `signoff/pending` lists no item. These points stay open:
 
-- Releases 1.1 and 2.0 are not yet signed off on the repaired RTL. Release 1.1's functional ECO
-  on fix10's database of release 1.0 was stopped at its first routing attempt, so its ECO,
-  sign-off, own checks and views have not run. Release 2.0's database from rep2 reached the
-  finishing stage, and its sign-off, own checks and views have not run. The tags `v1.0` and `v1.1`
-  mark the releases as signed off before the repair, and `v2.0` is not set.
-- The new databases were signed off with `--record` only. The runs with the release bars
-  (`--release`) and one uninterrupted `make signoff` of all three releases at one commit were
-  not made. Release 1.0's run with the release bars was still running when these figures were taken.
-- Commit c11150b changes `flow/lce/eco.tcl`, which the grade copies, so the next run reruns
-  release 2.0's ECO stage. The grade's sub-make clears `ECO_SCAN_ENABLE`, so the new lines do
-  nothing there, but that the stage gives rep2's database again has not been shown.
-  `grade/repairs.tcl` keeps its own copy of the scan-enable repair, since moving it would rerun
-  the grade's clock and route stages.
-- The hand-off check that every scan-chain pin has a hold check has run on the small case of
-  `make demo-views-shift` and on a netlist written from a placed database without parasitics
-  (all 20,831 chain pins timed), not yet on a routed database with `lce.spef`.
-- Sign-off times the shift mode with `scan_en` held high, as the block's shift constraints give
-  it, so no sign-off check judges `scan_en` against the 2.0 ns budget of the hand-off shift
-  files. Only the flow's shift repair sessions, which free it, have timed it.
+- Release 1.1 is not yet signed off on the repaired RTL (see its status). The tags `v1.0` and
+  `v1.1` mark the releases as signed off before the repair, and no tag marks the repaired ones.
+- One uninterrupted `make signoff` of all three releases at one commit was not made. Releases 1.0
+  and 2.0 were signed off at commit abc2915; the later commits change the hand-off constraint
+  writer and view check (550cb9c), release 1.1's functional ECO (1d0c929, a31698d) and documents.
+- Commit 550cb9c makes the hand-off constraint files propagate the clocks and the view check
+  judge the slack of the shift files, `scan_en` included. The check ran on fix10's release 1.0
+  views (fails on the files as written before, passes on the files that 550cb9c writes: setup
+  +4,850.9 ps and hold +20.4 ps at SS, `scan_en` +7,385.2 ps and +39.6 ps) and in `make
+  demo-views-shift`. The views of releases 1.0 and 2.0 were being written again at commit
+  a31698d at the end of the session, so no `make handoff` at a31698d has passed yet.
+- Sign-off itself times the shift mode with `scan_en` held high, so only the view check and the
+  flow's shift repair sessions judge `scan_en` against its 2.0 ns budget.
 - Rows S3, S4, S5 and S7 of the design review list what the resynchronization leaves: a frame
   start that follows a word without `tlast` in the next cycle is discarded, the state side
   pauses one cycle after each discarded row end (up to about 3,600 cycles of `pix_in` wait after
@@ -191,7 +211,9 @@ stream pins.
 CI (`.ci/run` on a clean clone with an empty HOME and the lock folder beside it) passed all 12
 steps on commit 5f9c266 in 1,810 seconds and on commit 4530de5 in 1,466 seconds, each at a lower
 priority beside the layout and sign-off runs. The commits after 4530de5 change only this README
-and the run record.
+and the run record. CI was not run on the commits of the last session (550cb9c to the last);
+they change the hand-off and ECO scripts, the view check, its demonstration and documents, none
+of which CI's steps read, and `python3 -m pytest -q tests` passed on 550cb9c.
 
 ## Using the repository
 
