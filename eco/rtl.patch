@@ -1,7 +1,7 @@
 diff -ruN a/rtl/lce.sv b/rtl/lce.sv
 --- a/rtl/lce.sv
 +++ b/rtl/lce.sv
-@@ -109,6 +109,7 @@
+@@ -110,6 +110,7 @@
    logic                 transport_valid;
    logic [95:0]          transport_state;
    logic [2:0]           transport_markers;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/lce.sv b/rtl/lce.sv
  
    // Synchronize the core reset
    lce_reset_sync u_reset_sync (
-@@ -147,7 +148,8 @@
+@@ -149,7 +150,8 @@
      .core_reset_fabric (core_reset_fabric),
      .busy_fabric       (busy_fabric),
      .frame_error_event (frame_error_event),
@@ -19,15 +19,15 @@ diff -ruN a/rtl/lce.sv b/rtl/lce.sv
    );
  
    // Cross between the fabric and the core
-@@ -276,6 +278,7 @@
-   ) u_output_stage (
+@@ -280,6 +282,7 @@
      .clk               (clk),
      .rst               (rst_core),
+     .rst_handshake     (rst_handshake),
 +    .test_enable       (scan_en),
      .lane_valid        (result_valid[0]),
      .lane_pixels       (result_pixels),
      .lane_states       (result_states),
-@@ -286,7 +289,8 @@
+@@ -290,7 +293,8 @@
      .pix_out_tlast     (pix_out_tlast),
      .transport_valid   (transport_valid),
      .transport_state   (transport_state),
@@ -159,15 +159,15 @@ diff -ruN a/rtl/lce_ahb_regs.sv b/rtl/lce_ahb_regs.sv
 diff -ruN a/rtl/lce_output_stage.sv b/rtl/lce_output_stage.sv
 --- a/rtl/lce_output_stage.sv
 +++ b/rtl/lce_output_stage.sv
-@@ -5,6 +5,7 @@
- ) (
+@@ -6,6 +6,7 @@
    input  logic                  clk,
    input  logic                  rst,
+   input  logic                  rst_handshake,
 +  input  logic                  test_enable,
  
    input  logic                  lane_valid,
    input  logic [16*LANES-1:0]   lane_pixels,
-@@ -18,14 +19,23 @@
+@@ -19,14 +20,23 @@
  
    output logic                  transport_valid,
    output logic [48*LANES-1:0]   transport_state,
@@ -192,7 +192,7 @@ diff -ruN a/rtl/lce_output_stage.sv b/rtl/lce_output_stage.sv
    // Carry the lane results east
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -62,4 +72,34 @@
+@@ -63,4 +73,34 @@
      end
    end
  

@@ -49,6 +49,7 @@ module lce #(
 
   // Core reset and control
   logic                 rst_core;
+  logic                 rst_handshake;
   logic                 enable_core;
   logic [11:0]          first_row_core;
   logic [12:0]          row_count_core;
@@ -112,9 +113,10 @@ module lce #(
 
   // Synchronize the core reset
   lce_reset_sync u_reset_sync (
-    .clk      (clk),
-    .rst_n_in (rst_n),
-    .rst      (rst_core)
+    .clk           (clk),
+    .rst_n_in      (rst_n),
+    .rst           (rst_core),
+    .rst_handshake (rst_handshake)
   );
 
   // Register interface on the fabric clock
@@ -192,6 +194,7 @@ module lce #(
   lce_aligner u_aligner (
     .clk                (clk),
     .rst                (rst_core),
+    .rst_handshake      (rst_handshake),
     .pix_in_tdata       (pix_in_tdata),
     .pix_in_tvalid      (pix_in_tvalid),
     .pix_in_tuser       (pix_in_tuser),
@@ -276,6 +279,7 @@ module lce #(
   ) u_output_stage (
     .clk               (clk),
     .rst               (rst_core),
+    .rst_handshake     (rst_handshake),
     .lane_valid        (result_valid[0]),
     .lane_pixels       (result_pixels),
     .lane_states       (result_states),
@@ -293,6 +297,7 @@ module lce #(
   lce_writeback u_writeback (
     .clk           (clk),
     .rst           (rst_core),
+    .rst_handshake (rst_handshake),
     .in_valid      (transport_valid),
     .in_state      (transport_state),
     .in_markers    (transport_markers),

@@ -3,6 +3,7 @@
 module lce_aligner (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_handshake,
 
   input  logic [31:0] pix_in_tdata,
   input  logic        pix_in_tvalid,
@@ -295,7 +296,7 @@ module lce_aligner (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_handshake) begin
       pix_in_tready <= 1'b0;
     end else begin
       pix_in_tready <= pix_ready_next;
@@ -375,8 +376,9 @@ module lce_aligner (
     endcase
   end
 
+  // run_ready is the copy of st_in_tready that admits, so it clears with it
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_handshake) begin
       st_in_tready <= 1'b0;
       run_ready <= 1'b0;
     end else begin

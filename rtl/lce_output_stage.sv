@@ -5,6 +5,7 @@ module lce_output_stage #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  rst_handshake,
 
   input  logic                  lane_valid,
   input  logic [16*LANES-1:0]   lane_pixels,
@@ -45,7 +46,7 @@ module lce_output_stage #(
 
   // Load the pixel output register
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_handshake) begin
       pix_out_tvalid <= 1'b0;
       pix_out_tuser <= 1'b0;
       pix_out_tlast <= 1'b0;

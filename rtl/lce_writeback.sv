@@ -3,6 +3,7 @@
 module lce_writeback (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_handshake,
 
   input  logic        in_valid,
   input  logic [95:0] in_state,
@@ -155,7 +156,7 @@ module lce_writeback (
 
   // Load the output register
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_handshake) begin
       st_out_tvalid <= 1'b0;
       st_out_tuser <= 1'b0;
       st_out_tlast <= 1'b0;

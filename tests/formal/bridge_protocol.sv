@@ -122,9 +122,10 @@ module bridge_protocol (
 
   // Connect the fabric side, the bridge and the fetch as the top level does
   lce_reset_sync u_reset_sync (
-    .clk      (clk),
-    .rst_n_in (rst_n),
-    .rst      (rst_core)
+    .clk           (clk),
+    .rst_n_in      (rst_n),
+    .rst           (rst_core),
+    .rst_handshake ()
   );
 
   lce_ahb_regs u_ahb_regs (
