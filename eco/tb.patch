@@ -104,7 +104,7 @@
              end
              if (tracked_serial >= 0 && entry.serial >= tracked_serial) begin
                tracked_state_outputs++;
-@@ -658,6 +705,23 @@
+@@ -660,6 +707,23 @@
    real ahb_done_time = -1.0;
    int ahb_last_waits = 0;
  
@@ -128,7 +128,7 @@
    task automatic ahb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                              input logic [2:0] size, output logic [31:0] rdata, output bit error,
                              output bit aborted, input bit immediate = 1'b0);
-@@ -724,6 +788,11 @@
+@@ -726,6 +790,11 @@
        @(negedge hclk);
      end
      ahb_last_waits = waits;
@@ -140,7 +140,7 @@
      if (error && !write && rdata !== '0) begin
        fail($sformatf("ERROR read of %04h returned %08h, not 0", address, rdata));
      end
-@@ -815,6 +884,9 @@
+@@ -817,6 +886,9 @@
        waits++;
      end
      rdata = hrdata;
@@ -150,7 +150,7 @@
      if (hresp || !hreadyout) begin
        fail($sformatf("read of %04h after a write in wait states did not end OKAY", read_address));
      end
-@@ -868,6 +940,156 @@
+@@ -870,6 +942,156 @@
      fail($sformatf("register %04h %s reads %08h, expected %08h", address, what, data, expected));
    endtask
  
@@ -307,7 +307,7 @@
    // Parameter entry write
    task automatic write_entry(input int class_index, input int region, input logic [63:0] entry);
      write_register(param_address(class_index, region, 0), entry[31:0]);
-@@ -926,6 +1148,10 @@
+@@ -928,6 +1150,10 @@
        CASE_FULL_SCALE_H_ZERO: begin
          return make_entry(16'hFFFF, 0, 16'hFFFF, 16'hFFFF);
        end
@@ -318,7 +318,7 @@
        default: begin
          return random_entry();
        end
-@@ -975,6 +1201,9 @@
+@@ -977,6 +1203,9 @@
        CASE_NEGATIVE_FREE: begin
          return 16'($urandom_range(30000, 65535));
        end
@@ -328,7 +328,7 @@
        default: begin
          case ($urandom_range(19))
            0: return 16'h0000;
-@@ -1011,6 +1240,9 @@
+@@ -1013,6 +1242,9 @@
        CASE_FULL_SCALE, CASE_FULL_SCALE_H_ZERO: begin
          return $urandom_range(1) == 0 ? 16'hFFFF : 16'($urandom());
        end
@@ -338,7 +338,7 @@
        default: begin
        end
      endcase
-@@ -1025,7 +1257,8 @@
+@@ -1027,7 +1259,8 @@
    pixel_beat_t stage_pixels [$];
    state_beat_t stage_states [$];
  
@@ -348,7 +348,7 @@
      pixel_beat_t pixel_beat;
      state_beat_t state_beat;
      arithmetic_case_t kind;
-@@ -1033,44 +1266,49 @@
+@@ -1035,44 +1268,49 @@
      int region;
      logic [95:0] occupancy;
  
@@ -433,7 +433,7 @@
      end
    endtask
  
-@@ -1151,7 +1389,20 @@
+@@ -1153,7 +1391,20 @@
    // Scenario steps
  
    task automatic wait_cycles(input int count);
@@ -455,7 +455,7 @@
    endtask
  
    // Pairs admitted and not yet out, or beats not yet sent
-@@ -1168,11 +1419,26 @@
+@@ -1170,11 +1421,26 @@
    // Wait until every beat was sent and every admitted pair has left both outputs
    task automatic wait_drained(input int limit, input string what, input bit all_sent = 1'b1);
      int waited;
@@ -482,7 +482,7 @@
      if (busy_traffic(all_sent)) begin
        fail($sformatf("%s: not drained after %0d cycles (%0d outputs missing, %0d pixel and %0d state beats unsent)",
                       what, limit, pending_pairs(), pixel_queue.size(), state_queue.size()));
-@@ -1182,8 +1448,14 @@
+@@ -1184,8 +1450,14 @@
    // Wait until a count of pairs was admitted
    task automatic wait_admitted(input longint count, input int limit, input string what);
      int waited;
@@ -497,7 +497,7 @@
        @(negedge clk);
        waited++;
      end
-@@ -1209,6 +1481,7 @@
+@@ -1211,6 +1483,7 @@
        fail($sformatf("%s: tready still high with ENABLE cleared (st_in %0d, pix_in %0d)", what, st_in_tready,
                       pix_in_tready));
      end
@@ -505,7 +505,7 @@
    endtask
  
    // Both resets from time zero
-@@ -1244,6 +1517,8 @@
+@@ -1246,6 +1519,8 @@
        wait_register(ADDRESS_FRAMES, 32'(frames_expected), 10, "frames completed on st_out");
        check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "at the end of the run");
      end
@@ -514,7 +514,7 @@
      while (expect_pixel.size() != 0 && expect_pixel[0].gap) begin
        void'(expect_pixel.pop_front());
      end
-@@ -1256,6 +1531,7 @@
+@@ -1258,6 +1533,7 @@
      note($sformatf("admitted %0d, discarded %0d, pix_out %0d, st_out %0d, loose %0d, latency checked %0d (%0d strict)",
                     state_admitted, state_discarded, pixel_outputs, state_outputs, loose_outputs,
                     state_latency_checked, state_latency_strict));
@@ -522,7 +522,7 @@
      if (failures != 0) begin
        $display("BENCH FAIL [%s] %0d checks failed", test_name, failures);
        $error("bench failures");
-@@ -1603,6 +1879,7 @@
+@@ -1605,6 +1881,7 @@
      check_register(ADDRESS_STATUS, STATUS_FRAME_ERROR, STATUS_FRAME_ERROR, {"FRAME_ERROR after ", what});
      write_register(ADDRESS_STATUS, STATUS_FRAME_ERROR);
      check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "FRAME_ERROR after clearing");
@@ -530,7 +530,7 @@
    endtask
  
    task automatic run_framing();
-@@ -2003,10 +2280,12 @@
+@@ -2005,10 +2282,12 @@
    end
  
    // Core reset at its minimum length from random traffic
@@ -544,7 +544,7 @@
      note("rst_n asserted for 32 ns");
      reset_window = 1'b1;
      #($urandom_range(0, 3999) * 1ps);
-@@ -2023,6 +2302,13 @@
+@@ -2025,6 +2304,13 @@
      wait (!core_reset_active);
  
      // Access in the first cycle after rst_n rises
@@ -558,7 +558,7 @@
      read_register(ADDRESS_CTRL, data, 1'b0, SIZE_WORD, 1'b1);
      if (data[0]) begin
        fail("ENABLE still set after a core reset");
-@@ -2037,6 +2323,7 @@
+@@ -2039,6 +2325,7 @@
      wait_status(STATUS_CORE_RESET | STATUS_BUSY, 32'h0, 50, "CORE_RESET and BUSY low after rst_n");
      check_register(ADDRESS_CTRL, 32'h0, '1, "after the core reset");
      wait_register(ADDRESS_FRAMES, 32'(frames_expected), 10, "across the core reset");
@@ -566,7 +566,7 @@
      check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "after the core reset");
      wait_cycles(10);
      if (st_in_tready || pix_in_tready || st_out_tvalid || pix_out_tvalid) begin
-@@ -2058,6 +2345,7 @@
+@@ -2060,6 +2347,7 @@
      // No event from the power-up reset, at once and after the parameter load
      note("FRAMES and FRAME_ERROR after the power-up reset");
      check_register(ADDRESS_FRAMES, 32'h0, '1, "after the power-up reset");
@@ -574,7 +574,7 @@
      check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "after the power-up reset");
      window_regions(32, 1, regions);
      load_regions(regions, random_cases);
-@@ -2090,6 +2378,7 @@
+@@ -2092,6 +2380,7 @@
      fabric_reset_pulse(1'b0);
      wait_cycles(100);
      check_register(ADDRESS_FRAMES, 32'h0, '1, "after a fabric reset alone");
@@ -582,15 +582,15 @@
      check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, "after a fabric reset alone");
    endtask
  
-@@ -2196,6 +2485,7 @@
-       what = $sformatf("a core reset that acted %0d edges after the frame_end word was accepted on st_out", measured);
+@@ -2201,6 +2490,7 @@
+       what = $sformatf("a frame_end word accepted on st_out %0d edges before the stream outputs fell", measured);
        note(what);
        wait_register(ADDRESS_FRAMES, frames_before + 1, 10, {"after ", what});
 +      check_zero_pixels({"after ", what}, 1'b1);
      end
    endtask
  
-@@ -2315,7 +2605,7 @@
+@@ -2323,7 +2613,7 @@
    task automatic fabric_reset_pulse(input bit with_core);
      @(negedge hclk);
      hresetn = 1'b0;
@@ -599,7 +599,7 @@
      if (with_core) begin
        rst_n = 1'b0;
      end
-@@ -2336,6 +2626,7 @@
+@@ -2344,6 +2634,7 @@
      check_register(ADDRESS_CTRL, 32'h0, '1, what);
      check_register(ADDRESS_WINDOW, WINDOW_RESET, '1, what);
      check_register(ADDRESS_FRAMES, 32'h0, '1, what);
@@ -607,7 +607,7 @@
      check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, what);
    endtask
  
-@@ -2383,7 +2674,7 @@
+@@ -2391,7 +2682,7 @@
            #(step * step_ns);
            if (fabric) begin
              hresetn = 1'b0;
@@ -616,7 +616,7 @@
            end else begin
              rst_n = 1'b0;
            end
-@@ -2544,6 +2835,7 @@
+@@ -2552,6 +2843,7 @@
      check_register(ADDRESS_STATUS, 32'h0, '1, "STATUS");
      check_register(ADDRESS_WINDOW, WINDOW_RESET, '1, "WINDOW");
      check_register(ADDRESS_FRAMES, 32'h0, '1, "FRAMES");
@@ -624,7 +624,7 @@
  
      // Parameters for the frames below
      window_regions(0, 1, regions);
-@@ -2558,6 +2850,8 @@
+@@ -2566,6 +2858,8 @@
      write_register(ADDRESS_CTRL, 32'h1, 1'b1, SIZE_HALF);
      write_register(ADDRESS_CTRL, 32'h1, 1'b1, SIZE_DOUBLE);
      read_register(ADDRESS_ID, data, 1'b1, SIZE_HALF);
@@ -633,7 +633,7 @@
      write_register(param_address(0, 3, 0) + 16'h2, 32'hFFFF_FFFF, 1'b1);
      write_register(param_address(0, 3, 1), 32'hFFFF_FFFF, 1'b1, SIZE_BYTE);
      read_register(param_address(0, 3, 0), data, 1'b1, SIZE_HALF);
-@@ -2566,7 +2860,7 @@
+@@ -2574,7 +2868,7 @@
  
      // Unmapped addresses
      note("unmapped addresses");
@@ -642,7 +642,7 @@
      foreach (unmapped[index]) begin
        read_register(unmapped[index], data, 1'b1);
        write_register(unmapped[index], 32'h1, 1'b1);
-@@ -2576,8 +2870,10 @@
+@@ -2584,8 +2878,10 @@
      note("writes to read-only registers");
      write_register(ADDRESS_ID, 32'h0, 1'b1);
      write_register(ADDRESS_FRAMES, 32'h5, 1'b1);
@@ -653,7 +653,7 @@
  
      // WINDOW row counts
      note("WINDOW row counts");
-@@ -2644,6 +2940,8 @@
+@@ -2652,6 +2948,8 @@
      queue_frames(0, 1, 2, 1'b1);
      wait_drained(10000, "two frames");
      wait_register(ADDRESS_FRAMES, 32'd2, 8, "after two frames");
@@ -662,7 +662,7 @@
  
      // WINDOW and PARAM while BUSY
      note("WINDOW and PARAM while BUSY");
-@@ -2660,6 +2958,10 @@
+@@ -2668,6 +2966,10 @@
      wait_status(STATUS_BUSY, 32'h0, 100, "BUSY low");
      check_entry(1, 4);
      check_register(ADDRESS_WINDOW, {3'b0, 13'd1, 4'b0, 12'd0}, '1, "after refused writes");
@@ -673,7 +673,7 @@
      keep_old_tail(40, 40, ROLE_DISCARD);
  
      // Accesses during a core reset
-@@ -2673,6 +2975,7 @@
+@@ -2681,6 +2983,7 @@
      write_register(param_address(1, 4, 0), 32'h1234_5678, 1'b1);
      read_register(param_address(1, 4, 0), data, 1'b1);
      check_register(ADDRESS_ID, ID_VALUE, '1, "during a core reset");
@@ -681,7 +681,7 @@
      rst_n = 1'b1;
      wait_status(STATUS_CORE_RESET, 32'h0, 50, "CORE_RESET low");
      check_entry(1, 4);
-@@ -2732,6 +3035,427 @@
+@@ -2740,6 +3043,427 @@
      end
    endtask
  
@@ -1109,7 +1109,7 @@
    // Run selection
  
    typedef enum int {
-@@ -2746,7 +3470,9 @@
+@@ -2754,7 +3478,9 @@
      RUN_CORE_RESET,
      RUN_FABRIC_RESET,
      RUN_REGS,
@@ -1120,7 +1120,7 @@
    } run_t;
  
    // Give each run a process of its own. Verilator copies a task that waits into the process that
-@@ -2821,6 +3547,18 @@
+@@ -2829,6 +3555,18 @@
    end
  
    initial begin
@@ -1139,7 +1139,7 @@
      int seed;
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
-@@ -2842,6 +3580,8 @@
+@@ -2850,6 +3588,8 @@
        "fabric_reset": run_selected = RUN_FABRIC_RESET;
        "regs": run_selected = RUN_REGS;
        "random": run_selected = RUN_RANDOM;

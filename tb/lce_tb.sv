@@ -639,7 +639,8 @@ module lce_tb;
     pixel_ready_before = pix_in_tready;
   end
 
-  // Edge at which a core reset acts, from pix_in_tready falling after the first edge with rst_n low
+  // Last edge at which a stream tready or tvalid output was high after rst_n fell.
+  // The stream outputs fall after this edge, and the core's own reset acts one edge later.
   bit reset_watch = 1'b0;
   longint reset_fall_edge = -1;
   longint reset_edge = -1;
@@ -648,7 +649,8 @@ module lce_tb;
     if (reset_watch && !rst_n && reset_fall_edge < 0) begin
       reset_fall_edge = cycle;
     end
-    if (reset_watch && reset_fall_edge >= 0 && reset_edge < 0 && !pix_in_tready) begin
+    if (reset_watch && reset_fall_edge >= 0 && reset_edge < 0
+        && !(pix_in_tready || st_in_tready || pix_out_tvalid || st_out_tvalid)) begin
       reset_edge = cycle - 1;
     end
   end
@@ -2115,7 +2117,7 @@ module lce_tb;
     rst_n = 1'b1;
     reset_watch = 1'b0;
     if (reset_edge <= reset_fall_edge) begin
-      fail($sformatf("%s: pix_in_tready was low before the core reset acted", what));
+      fail($sformatf("%s: the stream outputs were low before rst_n fell", what));
     end
   endtask
 
@@ -2134,7 +2136,7 @@ module lce_tb;
     check_register(ADDRESS_CTRL, 32'h0, '1, {"after ", what});
   endtask
 
-  // Edges from the first edge with rst_n low to the edge where the core reset acts
+  // Edges from the first edge with rst_n low to the edge after which the stream outputs are low
   task automatic measure_reset_delay();
     logic [31:0] frames_before;
     string what;
@@ -2148,21 +2150,21 @@ module lce_tb;
     end
     core_reset_from(cycle + 2, what);
     reset_delay = int'(reset_edge - reset_fall_edge);
-    note($sformatf("rst_n low from edge %0d, the core reset acts at edge %0d", reset_fall_edge, reset_edge));
+    note($sformatf("rst_n low from edge %0d, the stream outputs fall at edge %0d", reset_fall_edge, reset_edge));
     recover_from_reset(what);
     wait_cycles(100);
     check_register(ADDRESS_FRAMES, frames_before, '1, {"after ", what});
     check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, {"after ", what});
   endtask
 
-  // Frame whose frame_end word is accepted on st_out planned edges before the core reset acts
+  // Frame whose frame_end word is accepted on st_out planned edges before the stream outputs fall
   task automatic frame_end_reset_trial(input int row, input int planned, output int measured);
     logic [31:0] frames_before;
     longint start;
     longint present;
     int waited;
     string what;
-    what = $sformatf("frame_end word planned %0d edges before the core reset", planned);
+    what = $sformatf("frame_end word planned %0d edges before the stream outputs fall", planned);
     note(what);
     read_register(ADDRESS_FRAMES, frames_before);
     build_frame(row, 1, 1'b0);
@@ -2187,19 +2189,22 @@ module lce_tb;
     measured = frame_end_edge < 0 ? -1 : int'(reset_edge - frame_end_edge);
     recover_from_reset(what);
 
-    // Frame counted when its frame_end word was accepted before the reset acted
-    if (measured < 1) begin
-      note($sformatf("frame_end word not accepted before the core reset acted (edge %0d, reset %0d)", frame_end_edge,
-                     reset_edge));
+    // Expect the frame counted when st_out took its frame_end word at any edge up to and including
+    // reset_edge. The port completes a transfer at reset_edge itself, so the core must not drop it.
+    if (frame_end_edge < 0) begin
+      note($sformatf("frame_end word not accepted before the stream outputs fell at edge %0d", reset_edge));
       wait_register(ADDRESS_FRAMES, frames_before, 10, {"after ", what});
+    end else if (measured < 0) begin
+      fail($sformatf("%s: st_out took the frame_end word at edge %0d, after the stream outputs fell at edge %0d", what,
+                     frame_end_edge, reset_edge));
     end else begin
-      what = $sformatf("a core reset that acted %0d edges after the frame_end word was accepted on st_out", measured);
+      what = $sformatf("a frame_end word accepted on st_out %0d edges before the stream outputs fell", measured);
       note(what);
       wait_register(ADDRESS_FRAMES, frames_before + 1, 10, {"after ", what});
     end
   endtask
 
-  // Wrong tlast on one stream, accepted planned edges before the core reset acts
+  // Wrong tlast on one stream, accepted planned edges before the stream outputs fall
   task automatic wrong_tlast_reset_trial(input int row, input bit on_state, input int planned, output int measured);
     longint start;
     longint present;
@@ -2209,7 +2214,7 @@ module lce_tb;
     string stream;
     string what;
     stream = on_state ? "st_in" : "pix_in";
-    what = $sformatf("tlast on %s planned %0d edges before the core reset", stream, planned);
+    what = $sformatf("tlast on %s planned %0d edges before the stream outputs fall", stream, planned);
     note(what);
     check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, {"before ", what});
     position = 600 + 40 * planned;
@@ -2261,12 +2266,14 @@ module lce_tb;
     measured = probe_edge < 0 ? -1 : int'(reset_edge - probe_edge);
     recover_from_reset(what);
 
-    // FRAME_ERROR set when the beat was accepted before the reset acted
-    if (measured < 1) begin
-      note($sformatf("damaged beat not accepted before the core reset acted (edge %0d, reset %0d)", probe_edge,
-                     reset_edge));
+    // Expect FRAME_ERROR when the port took the damaged beat at any edge up to and including reset_edge
+    if (probe_edge < 0) begin
+      note($sformatf("damaged beat not accepted before the stream outputs fell at edge %0d", reset_edge));
+    end else if (measured < 0) begin
+      fail($sformatf("%s: %s took the damaged beat at edge %0d, after the stream outputs fell at edge %0d", what,
+                     stream, probe_edge, reset_edge));
     end else begin
-      what = $sformatf("a core reset that acted %0d edges after a wrong tlast was accepted on %s", measured, stream);
+      what = $sformatf("a wrong tlast accepted on %s %0d edges before the stream outputs fell", stream, measured);
       note(what);
       check_register(ADDRESS_STATUS, STATUS_FRAME_ERROR, STATUS_FRAME_ERROR, {"after ", what});
     end
@@ -2274,7 +2281,8 @@ module lce_tb;
     check_register(ADDRESS_STATUS, 32'h0, STATUS_FRAME_ERROR, {"cleared after ", what});
   endtask
 
-  // Sweep the events over the edges before the core reset, moving the plan by what was measured
+  // Sweep the events over the last edges with the stream ports open, reset_edge included,
+  // moving the plan by what was measured
   task automatic reset_event_sweep(input int row);
     int measured;
     int planned;
@@ -2291,7 +2299,7 @@ module lce_tb;
     stop_on_failure("measuring the core reset");
     for (kind = 0; kind < 3; kind++) begin
       last_offset = kind == 0 ? 3 : 4;
-      for (int offset = 1; offset <= last_offset; offset++) begin
+      for (int offset = 0; offset <= last_offset; offset++) begin
         planned = offset;
         for (int attempt = 0; attempt < 3 && !covered[kind][offset]; attempt++) begin
           if (kind == 0) begin
@@ -2299,13 +2307,13 @@ module lce_tb;
           end else begin
             wrong_tlast_reset_trial(row, kind == 2, planned, measured);
           end
-          if (measured >= 1 && measured <= last_offset) begin
+          if (measured >= 0 && measured <= last_offset) begin
             covered[kind][measured] = 1'b1;
           end
           planned += offset - measured;
         end
         if (!covered[kind][offset]) begin
-          fail($sformatf("no %s was accepted %0d edges before a core reset", name[kind], offset));
+          fail($sformatf("no %s was accepted %0d edges before the stream outputs fell", name[kind], offset));
         end
       end
     end
