@@ -311,10 +311,11 @@ Resynchronization
 =================
 
 The aligner's SYNC state was changed so that each input stream is discarded up to its own frame
-start, and the event crossings were changed so that a frame end or a failing beat accepted just
-before a core reset is still counted. The change was reviewed in the same way as the releases, by
-working cases through it from the requirements, the plan and the documents. Rows S1 to S7 are the
-cases that failed, before or after the change.
+start, and the event crossings and the core reset were changed so that a frame end or a failing
+beat accepted just before a core reset, up to the edge at which the stream outputs fall, is still
+counted. The change was reviewed in the same way as the releases, by working cases through it from
+the requirements, the plan and the documents. Rows S1 to S7 are the cases that failed, before or
+after the change.
 
 .. list-table::
    :header-rows: 1
@@ -387,14 +388,16 @@ cases that failed, before or after the change.
      - The pending event is cleared only with the toggle, when both domains are in reset, the send
        no longer waits for the source reset to end, and the FRAME_ERROR flop has no reset.
      - +test=core_reset (a frame_end word accepted 1 to 3 edges and a wrong ``tlast`` on either
-       stream 1 to 4 edges before the reset acts, no event from either reset alone or from the
-       power-up reset), and in release 1.1 ZERO_PIXELS after each of those frame ends
+       stream 1 to 4 edges before the stream outputs fall, no event from either reset alone or
+       from the power-up reset), and in release 1.1 ZERO_PIXELS after each of those frame ends
    * - S7
-     - A transfer at the edge at which the core reset acts completes at the port, because the
-       ``tready`` and ``tvalid`` flops clear at that edge, and the core drops it. A frame_end word
-       that the memory fabric takes there is not counted, and a failing beat taken there does not
-       set FRAME_ERROR.
+     - A transfer at the edge at which the core reset acted completed at the port, because the
+       ``tready`` and ``tvalid`` flops cleared at that edge, and the core dropped it. A frame_end
+       word that the memory fabric took there was not counted, and a failing beat taken there did
+       not set FRAME_ERROR.
      - low
-     - None. Gating the handshake outputs with the reset would put the reset tree on every stream
-       output path. The specification (Resets) states what happens at that edge.
-     - not simulated, since a run would fail by design
+     - The ``tready`` and ``tvalid`` flops are cleared from the last stage of the reset
+       synchronizer, one edge before the rest of the core, whose reset is delayed by one flop, so
+       no gate sits on an output path.
+     - +test=core_reset (a frame_end word and a wrong ``tlast`` on either stream accepted at the
+       edge at which the stream outputs fall)

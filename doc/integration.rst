@@ -58,10 +58,9 @@ For placement and routing you read ``lce.lef`` and one Liberty view for each cor
 LVS you take the block from ``lce.gds``. To time the block in its context you read ``lce.v`` and
 ``lce.spef`` with the kit's libraries and the two SRAM views, together with the constraint file of
 the mode and corner. Each constraint file reads on ``lce.v`` alone, without any script of this
-repository. Each ends in ``set_propagated_clock [all_clocks]``, because ``lce.v`` carries the
-block's clock trees and the port delays rest on propagated arrivals: with ideal clocks, the
-shift file of release 1.0 (run fix10) showed hold misses of up to 150.3 ps at the output ports at
-SS, which are the insertion delay and not the block.
+repository. Each ends in ``set_propagated_clock [all_clocks]``, and you must time them with
+propagated clocks only. ``lce.v`` carries the block's clock trees and the port delays rest on
+propagated arrivals, so with ideal clocks every port path is off by the insertion delay.
 
 Liberty views
 -------------
@@ -89,12 +88,11 @@ Three pins differ from the rest.
   pin to the first stage of the reset synchronizer, taken with ``-ignore_clock_latency`` and with no
   hold check. At the top, treat ``rst_n`` as asynchronous and set the setup arc aside.
 * ``scan_en`` has setup and hold arcs to ``clk`` and ``hclk``, because the functional mode leaves it
-  free in the views. A Liberty model cannot carry a case analysis into the block, so either meet
-  these arcs or hold ``scan_en`` low and set them false in your functional mode. The same holds for
-  ``scan_in`` and ``scan_out``, which the functional mode times on ``clk`` like the streams. On
-  release 1.0's views of run fix10, ``lce_func.sdc`` read on ``lce.v`` and ``lce.spef`` showed the
-  paths from ``scan_en`` to its 10,391 flops and the clock gates missing setup by up to 150.2 ps
-  at SS against the 425 ps budget, so hold ``scan_en`` low in the functional mode, as sign-off does.
+  free in the views, as ``lce_func.sdc`` does. Its paths to the scan flops and the clock gates do
+  not meet the 425 ps input budget. Hold ``scan_en`` low in your functional mode, as sign-off does,
+  and set these arcs false, since a Liberty model cannot carry a case analysis into the block. The
+  arcs of ``scan_in`` and ``scan_out``, which the functional mode times on ``clk`` like the streams,
+  can be set false in the same way.
 
 View check
 ----------
@@ -712,9 +710,8 @@ fill the other chains in runs of 4 or 5. The table gives the chains of release 1
 
 To shift, hold ``scan_en`` high and drive one 10 ns test clock into both ``clk`` and ``hclk``. A
 load of 650 cycles takes 6.5 us at 100 MHz. Every clock gate has its test enable on ``scan_en``, so
-every flop shifts. The scan flops have an inverted output, and in the shift simulation of run r3
-(``make check-scan``) the chains of 649 flops returned the pattern inverted. Your pattern generator
-must read the chain order and inversion from ``lce.v``.
+every flop shifts. The scan flops have an inverted output, so a chain can return its pattern
+inverted. Your pattern generator must read the chain order and inversion from ``lce.v``.
 
 The Liberty views cover the functional mode only. Time the shift mode on ``lce.v`` and ``lce.spef``
 with ``lce_shift.sdc`` and ``lce_shift_ff.sdc``, read with the kit's libraries as the Hand-off views

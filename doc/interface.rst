@@ -250,8 +250,11 @@ stream input except ``st_out_tready`` is captured in a flop at the pins. The wes
 can rise or fall in any cycle, whether ``tvalid`` is high or not.
 
 On all four streams ``tuser`` marks the first pair of a frame and ``tlast`` the last pair of a row
-(pair 2047). The block checks both bits on every input beat it accepts in RUN, and a mismatch sets
-STATUS.FRAME_ERROR. On the outputs both bits come from the position of the pair.
+(pair 2047). The block checks both bits on every pixel beat that it writes to the pixel buffer after
+the frame start that starts the pixel side, in SYNC as well as in RUN, and on every state word that
+it admits, the state frame start included. The pixel frame start that starts the pixel side is not
+checked. A mismatch sets STATUS.FRAME_ERROR. On the outputs both bits come from the position of the
+pair.
 
 Pairs leave on ``pix_out`` and ``st_out`` in the order in which their state words were accepted on
 ``st_in``. ``pix_out`` has no ``tready`` and no backpressure. ``pix_out_tvalid`` is high for one
@@ -541,7 +544,9 @@ Resets at the ports
      - Streams
      - AHB-Lite
    * - Core reset
-     - ``tready`` and ``tvalid`` outputs low. An unaccepted ``st_out`` word is lost.
+     - ``tready`` and ``tvalid`` outputs low, one edge before the rest of the core enters reset.
+       A beat accepted at or before the edge at which they fall is checked and counted as at any
+       other edge, and the pairs in flight are then emptied. An unaccepted ``st_out`` word is lost.
      - ENABLE reads 0. CTRL writes, WINDOW and PARAM accesses get ERROR. ID, STATUS and FRAMES
        work, and ZERO_PIXELS in release 1.1.
    * - Fabric reset alone
@@ -608,9 +613,11 @@ Requests that meet
    * - Pixel frame start accepted at the edge that enters SYNC
      - It is emptied with the pixel buffer, and the pixel side waits for the following frame
        start. The state frame start is held until then.
-   * - Frame end or failing beat accepted at the last edges before a core reset
-     - The frame is counted in FRAMES, and in release 1.1 its count is loaded into ZERO_PIXELS. A
-       failing beat sets FRAME_ERROR. Both events cross to ``hclk`` during the reset.
+   * - Frame end or failing beat accepted at one of the last edges before a core reset, up to the
+       edge at which the stream outputs fall
+     - A frame_end word accepted on ``st_out`` is counted in FRAMES, and in release 1.1 its count is
+       loaded into ZERO_PIXELS. A failing beat on ``pix_in`` or ``st_in`` sets FRAME_ERROR. Both
+       events cross to ``hclk`` during the reset.
    * - Marker mismatch on both input streams at one edge
      - One FRAME_ERROR event, and the aligner enters SYNC once.
    * - STATUS write of 1 to FRAME_ERROR and a new FRAME_ERROR event in the same cycle

@@ -414,19 +414,19 @@ registers and enters SYNC.
 In SYNC each input stream is discarded up to its own next frame start, and either stream can show
 its frame start first. The pixel side holds ``pix_in_tready`` high and discards beats until one with
 ``tuser``. That beat is written to the pixel buffer as pair 0 of FIRST_ROW. From then on the pixel
-side writes pairs and checks their markers as in RUN, and ``pix_in_tready`` follows the buffer's
-room.
+side writes pairs as in RUN, and ``pix_in_tready`` follows the buffer's room.
 
 The state side discards words without ``tuser``, one in each cycle. Because ``st_in_tready`` is a
 flop, it is raised before the next word is seen. A frame start can only follow the last word of a
 frame, which carries ``tlast``, so the flop stays high while the word accepted in the same cycle has
 neither ``tuser`` nor ``tlast``. The first word after SYNC is entered, the word after a word with
 ``tlast`` and the word after a gap are inspected with ``st_in_tready`` low and accepted, to discard
-them, only if ``tuser`` is low. A word with ``tuser`` stays waiting at the pins until, as counted
-after the edge before, pair 0 is in its bank and at most 18 pairs are outstanding. It is then
-admitted, and the aligner enters RUN at the same edge. A word with ``tuser`` that follows a word without ``tlast`` in the next cycle is
-accepted unseen and discarded, so a source that cuts a frame short inside a row must leave at
-least one idle cycle before the next frame start.
+them, only if ``tuser`` is low. A word with ``tuser`` waits at the pins. It is admitted at edge A
+when it was at the pins after edge A-2, pair 0 was accepted on ``pix_in`` at edge A-3 or earlier,
+and at most 18 pairs were outstanding after edge A-2, and the aligner enters RUN at the same edge.
+A word with ``tuser`` that follows a word without ``tlast`` in the next cycle is accepted unseen
+and discarded, so a source that cuts a frame short inside a row must leave at least one idle cycle
+before the next frame start.
 
 With both streams saturated, the state side loses one cycle after each row end that it discards,
 so the lead of ``pix_in`` grows by one pair for each such row. ``pix_in_tready`` falls in SYNC only
@@ -449,12 +449,11 @@ accepted at the edge after the core sees ENABLE fall. That word is processed lik
 Frame errors
 ============
 
-Every pixel beat written to the pixel buffer and every admitted state word is checked against its
+The block checks the beats given under Streams in *Lag correction engine interface* against each
 stream's own position. ``tuser`` must equal first and ``tlast`` must equal row_end. A mismatch sets
 FRAME_ERROR, empties the pixel buffer and sends the aligner to SYNC at the ``clk`` edge after the
-one that accepts the failing beat, so each stream resumes at its next frame start. A beat that
-fails its check sets FRAME_ERROR even when it is accepted at the last edge before a core reset. A state
-word that shows the mismatch is still admitted and processed with the pixel pair at its position,
+one that accepts the failing beat, so each stream resumes at its next frame start. A state word
+that shows the mismatch is still admitted and processed with the pixel pair at its position,
 because its reads have already started, and nothing after it is admitted. The pixel buffer is
 emptied one cycle after the aligner enters SYNC, so after a pixel-side mismatch a state word
 accepted at the edge that enters SYNC is still admitted and processed with its pair, and no later
@@ -540,15 +539,17 @@ new flop is a scan flop on the chains (see Scan).
 Resets
 ======
 
-Each clock domain has its own reset, and no port accepts a transfer after the edge at which the
-logic behind it enters reset. A transfer at that edge itself completes at the port, because the
-``tready`` and ``tvalid`` flops clear at it, and the core drops it: a frame_end word accepted on
-``st_out`` there is not counted, and a beat accepted on ``pix_in`` or ``st_in`` there is not
-checked. Memory contents are kept through every reset.
+Each clock domain has its own reset, and no port accepts a transfer while the logic behind it is
+in reset. Memory contents are kept through every reset.
 
 ``rst_n`` is the core reset, active low and asynchronous at its pin. It enters ``lce_reset_sync``,
-three plain flops without a reset pin, and reaches the core as ``rst_core``, an active-high
-synchronous reset, because the ASAP7 scan flops have no asynchronous reset. Only control flops are
+whose flops have no reset pin, and reaches the core as ``rst_core``, an active-high synchronous
+reset, because the ASAP7 scan flops have no asynchronous reset. Three synchronizer stages are
+followed by one more flop, which delays ``rst_core`` by one edge. The ``tready`` and ``tvalid``
+flops of the four streams, and the marker flops beside the output ``tvalid`` flops, are reset from
+the last synchronizer stage instead. The stream outputs therefore fall one edge before the rest of
+the core enters reset, and a transfer at the edge at which they fall is still taken, counted and
+checked by a core that is running. Both parts leave reset at the same edge. Only control flops are
 reset (valid bits, pointers, counters, state machines, ``tready`` and ``tvalid`` outputs), and
 datapath flops are not. A core reset alone does the following:
 
@@ -571,7 +572,7 @@ parameter access pending when the core enters reset ends with ERROR. The FRAME_E
 events cross as toggles, which are cleared only while both domains are in reset. An event whose
 cause was accepted before a core reset acts, including one that still waits for the toggle, is
 kept through a core reset alone and crosses during it. FRAMES therefore counts a frame whose
-frame_end word was accepted at the last edge before the reset acted. During a fabric
+frame_end word was accepted at the edge at which the stream outputs fall. During a fabric
 reset the edge-detect flop on the fabric side loads the synchronized toggle, so a reset of either
 domain alone creates no false event, and an event that happens during a fabric reset is lost,
 except in the last 4 ``hclk`` cycles before ``hresetn`` rises, where it may still be counted.
@@ -596,10 +597,13 @@ each synchronizer on the way.
    * - From the pin change to the effect
      - Clock
      - Edges
-   * - ``rst_n`` falls, the core is in reset and its ``tready`` and ``tvalid`` outputs are low
+   * - ``rst_n`` falls, the ``tready`` and ``tvalid`` outputs of the streams are low
+     - clk
+     - |rst_n_to_outputs|
+   * - ``rst_n`` falls, the rest of the core is in reset
      - clk
      - |rst_n_to_core|
-   * - ``rst_n`` rises, the core leaves reset
+   * - ``rst_n`` rises, the core leaves reset, its stream outputs included
      - clk
      - |rst_n_release|
    * - ``rst_n`` falls, STATUS.CORE_RESET reads 1. CTRL.ENABLE reads 0 one edge after CORE_RESET
@@ -1091,8 +1095,9 @@ therefore not the grade's.
      - Unchanged
 
 
-.. |rst_n_to_core| replace:: 4 to 5
-.. |rst_n_release| replace:: 3 to 4
+.. |rst_n_to_outputs| replace:: 4 to 5
+.. |rst_n_to_core| replace:: 5 to 6
+.. |rst_n_release| replace:: 4 to 5
 .. |core_reset_seen| replace:: 3 to 6
 .. |core_reset_cleared| replace:: 3 to 6
 .. |hresetn_to_fabric| replace:: 2 to 3
