@@ -56,6 +56,9 @@ global_route -start_incremental
 if {[info exists ::env(ECO_SCAN_ENABLE)] && $::env(ECO_SCAN_ENABLE) ne ""} {
   source $flow_dir/lce/eco_scan_enable.tcl
 }
+if {[info exists ::env(ECO_CLOCK_LEAF)] && $::env(ECO_CLOCK_LEAF) ne ""} {
+  source $flow_dir/lce/eco_clock_leaf.tcl
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   set eco_hold_margin $::env(ECO_HOLD_MARGIN)
