@@ -4,16 +4,18 @@
 # hangs on a branch net rather than a leaf, far from the branch buffer, gets a slow edge: on run
 # r30 the clock gate enable flop of lane 0, gate 0, read 61.1 ps at TT (69.2 ps at SS) on the net
 # of clkbuf_4_3__f_clk_regs, while every register on a leaf read 38 ps or less at SS. Move each
-# register clock pin slower than ECO_CLOCK_LEAF (ps, at SS) to the nearest leaf of the ungated tree.
+# register clock pin slower than ECO_CLOCK_LEAF (ps, at SS) to the nearest leaf of its own
+# ungated tree (clk or clk_regs). A pin behind a clock gate stays where it is, since a leaf of the
+# ungated tree would drop its gate, and sign-off's clocks check judges it.
 set clock_leaf_limit_ps $::env(ECO_CLOCK_LEAF)
-set clock_leaves {}
+set clock_leaves [dict create clk {} clk_regs {}]
 foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_leaf_[0-9]+_clk(_regs)?$} [$inst getName]]} {
-    lappend clock_leaves $inst
+  if {[regexp {^clkbuf_leaf_[0-9]+_(clk|clk_regs)$} [$inst getName] -> tree]} {
+    dict lappend clock_leaves $tree $inst
   }
 }
-if {[llength $clock_leaves] == 0} {
-  error "no leaf buffer of the ungated clock tree found"
+if {[llength [dict get $clock_leaves clk]] == 0 || [llength [dict get $clock_leaves clk_regs]] == 0} {
+  error "no leaf buffer of the ungated clock trees found"
 }
 
 # Reconnect each slow clock pin
@@ -25,10 +27,17 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   set iterm [sta::sta_to_db_pin $pin]
   set old_net [$iterm getNet]
+  set output [$old_net getFirstOutput]
+  set driver [expr {$output eq "NULL" ? "a port" : [[$output getInst] getName]}]
+  if {![regexp {^clkbuf_[0-9a-z_]+_(clk|clk_regs)$} $driver -> tree]} {
+    puts [format "Clock pin %s at %.1f ps stays on %s, driven by %s" [get_full_name $pin] $slew \
+      [$old_net getName] $driver]
+    continue
+  }
   lassign [[$iterm getInst] getLocation] x y
   set nearest ""
   set nearest_distance 0
-  foreach leaf $clock_leaves {
+  foreach leaf [dict get $clock_leaves $tree] {
     set leaf_net [[$leaf findITerm Y] getNet]
     if {$leaf_net eq "NULL" || [$leaf_net getName] eq [$old_net getName]} {
       continue
