@@ -44,20 +44,63 @@ foreach name $reroute {
 }
 puts "Rerouting [llength $reroute] nets that the check named"
 
-# Hold every other net
+# Add a held wire's rectangle patches to its special wiring
+# eco_hold_net copies only paths and vias, so the router did not see the minimum-area patches on
+# held via pads and routed within corner spacing of them. The Tcl decoder gives a patch's layer
+# and reference point but not its offsets, which are read from the wire data (opcode 14 and
+# three operands).
+proc hold_patches {entry} {
+  lassign $entry net wire
+  set offsets {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend offsets [lmap operand {0 1 2 3} {$wire getData [expr {$index + $operand}]}]
+    }
+  }
+  if {[llength $offsets] == 0} {
+    return 0
+  }
+  set swire [lindex [$net getSWires] 0]
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set count 0
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $::odb::dbWireDecoder_RECT} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    lassign [lindex $offsets $count] x1 y1 x2 y2
+    odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] \
+      [expr {$x + $x2}] [expr {$y + $y2}] STRIPE
+    incr count
+  }
+  odb::delete_dbWireDecoder $decoder
+  if {$count != [llength $offsets]} {
+    error "held net [$net getName] has [llength $offsets] patches in its data and $count decoded"
+  }
+  return $count
+}
+
+# Hold every other net, with its patches
 set held {}
 set open {}
+set patches 0
+set hold_start [clock seconds]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
-    lappend held [eco_hold_net $net]
+    set entry [eco_hold_net $net]
+    incr patches [hold_patches $entry]
+    lappend held $entry
   } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend open $net
   }
 }
-puts "Holding [llength $held] nets and routing [llength $open]"
+puts "Holding [llength $held] nets with $patches patches and routing [llength $open];\
+  [expr {[clock seconds] - $hold_start}] s to hold them"
 
 set route_start [clock seconds]
 set drc_file $report_dir/eco_drc.rpt
