@@ -173,7 +173,8 @@ $(ROUTE):
 # another hold margin in ps. ECO_SCAN_ENABLE repairs the slew of the scan-enable tree first
 # (flow/lce/eco_scan_enable.tcl), and ECO_CLOCK_LEAF moves register clock pins slower than that
 # many ps at SS to the nearest clock leaf (flow/lce/eco_clock_leaf.tcl); the grade does both in
-# its own repairs instead.
+# its own repairs instead. ECO_CONFIRM names the script with which the check keeps only markers
+# that recur in a window of their own; the grade writes the same script into its copy instead.
 # The check after routing releases any held net that a rerouted wire violates, and the next of
 # up to ECO_ATTEMPTS attempts reroutes it as well.
 # An ECO that changed no cell routes nothing and does not wait for the route lock, which another
@@ -183,11 +184,12 @@ ECO_SPEF ?=
 ECO_HOLD_MARGIN ?=
 ECO_SCAN_ENABLE ?= 1
 ECO_CLOCK_LEAF ?= 50
-export ECO_SPEF ECO_HOLD_MARGIN ECO_SCAN_ENABLE ECO_CLOCK_LEAF
+ECO_CONFIRM ?= grade/eco_confirm.tcl
+export ECO_SPEF ECO_HOLD_MARGIN ECO_SCAN_ENABLE ECO_CLOCK_LEAF ECO_CONFIRM
 $(eval $(call stamped,eco,$(ECO),$(FLOW_DIR)/lce/eco.tcl $(FLOW_DIR)/lce/eco_extract.tcl $(FLOW_DIR)/lce/eco_route.tcl \
   $(FLOW_DIR)/lce/eco_lib.tcl $(FLOW_DIR)/lce/eco_check.tcl $(FLOW_DIR)/lce/eco_scan_enable.tcl \
-  $(FLOW_DIR)/lce/eco_clock_leaf.tcl $(FLOW_SCRIPTS)/report_stages.tcl $(SETUP) $(CONSTRAINTS) $(ECO_SPEF),\
-  $(STAGE_SETTINGS) ECO_SPEF ECO_HOLD_MARGIN ECO_SCAN_ENABLE ECO_CLOCK_LEAF,route))
+  $(FLOW_DIR)/lce/eco_clock_leaf.tcl $(FLOW_SCRIPTS)/report_stages.tcl $(SETUP) $(CONSTRAINTS) $(ECO_SPEF) \
+  $(ECO_CONFIRM),$(STAGE_SETTINGS) ECO_SPEF ECO_HOLD_MARGIN ECO_SCAN_ENABLE ECO_CLOCK_LEAF ECO_CONFIRM,route))
 $(ECO):
 	$(call run_stage,5_2_extract,$(FLOW_DIR)/lce/eco_extract.tcl)
 	$(call run_stage,5_3_eco,$(FLOW_DIR)/lce/eco.tcl)

@@ -109,8 +109,8 @@ $(ECO_FUNCTION):
 # Repair timing on the extracted result, as release 1.0's ECO stage does
 $(eval $(call stamped,eco_timing,$(ECO_TIMING),flow/lce/eco.tcl flow/lce/eco_extract.tcl flow/lce/eco_route.tcl \
   flow/lce/eco_lib.tcl flow/lce/eco_check.tcl flow/lce/eco_scan_enable.tcl flow/lce/eco_clock_leaf.tcl \
-  scripts/report_stages.tcl $(SETUP) $(CONSTRAINTS),\
-  $(STAGE_SETTINGS) ECO_FUNCTION_HOLD_MARGIN ECO_ATTEMPTS ECO_SCAN_ENABLE ECO_CLOCK_LEAF,eco_function))
+  scripts/report_stages.tcl $(SETUP) $(CONSTRAINTS) $(ECO_CONFIRM),\
+  $(STAGE_SETTINGS) ECO_FUNCTION_HOLD_MARGIN ECO_ATTEMPTS ECO_SCAN_ENABLE ECO_CLOCK_LEAF ECO_CONFIRM,eco_function))
 $(ECO_TIMING):
 	@mkdir -p $(ECO_BUILD_DIR)/logs
 	@echo "Running the timing ECO of release 1.1"
