@@ -510,10 +510,11 @@ proc scan_input {inst} {
 }
 
 # Chain element that a net feeds, through any hold buffers
-proc scan_successor {net} {
+# Run r30's release 1.0 has scan paths with six hold buffers and more, so follow up to 16.
+proc scan_successor {start} {
   set found {}
-  set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+  set nets [list $start]
+  for {set depth 0} {$depth < 17 && [llength $nets] > 0} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -532,7 +533,7 @@ proc scan_successor {net} {
     set nets $next
   }
   if {[llength $found] != 1} {
-    error "net [$net getName] feeds [llength $found] chain elements"
+    error "net [$start getName] feeds [llength $found] chain elements"
   }
   return [lindex $found 0]
 }
