@@ -58,3 +58,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   incr clock_moved
 }
 puts "Moved $clock_moved register clock pins to a nearer leaf"
+
+# Repair hold to 5 ps when a pin moved
+# The moved pin's leaf net keeps its extracted parasitics, without the new branch, until the
+# route below, so the session reads that register's clock edge early. On run r30 sign-off read
+# -0.065 ps of hold at FF on the SI pin of the moved register, which the ECO had repaired to its
+# 2 ps. The same sign-off read one other hold endpoint below 6 ps (an SRAM address pin, 5.6 ps).
+if {$clock_moved > 0} {
+  set eco_hold_margin [expr {max($eco_hold_margin, 5)}]
+}
