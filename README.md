@@ -9,8 +9,9 @@ scan on 16 chains. Release 1.1 adds the ZERO_PIXELS register, and release 2.0 is
 function closed at 1.125 GHz (888 ps) for a 64 frames/s mode of the panel. The RTL was repaired
 at commit 08280f0, so that each input stream resumes at its own next frame start after a
 resynchronization and a frame end or a marker mismatch accepted just before a core reset is still
-counted. Releases 1.0 and 2.0 are signed off on the repaired RTL, and release 1.1 is not yet (see
-Status).
+counted, and at commit 556b7cc, so that no stream port completes a transfer at the edge at which
+the core enters reset. Run r30 lays the three releases out again on the RTL of 556b7cc. Status
+gives which of them are signed off.
 
 ![Layout of lce, coloured by unit](doc/images/lce_layout.png)
 
@@ -23,17 +24,13 @@ edges.
 
 ## Targets and results
 
-Release 1.0's figures come from run fix10 on the RTL of commit 08280f0
-(`runs/14-resynchronization.rst`). Run rep2 built every stage of release 1.0 from an empty build
-folder on a clean clone of 08280f0, and run fix10 took rep2's build folder and reran its ECO and
-finishing stages at commit c11150b, which repairs the slew of the scan-enable tree. Sign-off ran
-at c11150b with `--record`, and the figures are the ones it wrote into `runs/signoff.csv`. The own
-checks and the views ran on the same database at the same commit. Run fix11 signed the same
-database off again at commit abc2915 with `--record` (the same figures) and with `--release`.
-Release 2.0 is signed off on the repaired RTL in run fix11 (see Status), and `runs/signoff.csv`
-holds its new figures. Release 1.1 has no signed-off database on the repaired RTL yet. Its
-figures before the repair are in `runs/12-release-1.1.rst`, and the `lce-eco` rows of
-`runs/signoff.csv` still hold them.
+The table gives release 1.0's figures from run fix10 (`runs/14-resynchronization.rst`), on the
+RTL of commit 08280f0, before the repair of commit 556b7cc. Sign-off ran on that database at commit
+c11150b with `--record`, and the figures are the ones it wrote into `runs/signoff.csv`, where the
+`lce` rows still hold them. Run r30 builds release 1.0 on the RTL of 556b7cc, and its figures
+replace these once it is signed off (see Status). The `lce-1125` rows hold release 2.0's figures
+from run fix11, and the `lce-eco` rows release 1.1's from before both repairs
+(`runs/12-release-1.1.rst`).
 
 | Target | Specification | Release 1.0 (fix10) | Met |
 |---|---|---|---|
@@ -67,55 +64,43 @@ or cut to meet the estimate. The specification gives the breakdown under "Data f
 
 ### Release 1.0
 
-Release 1.0 is built from the repaired RTL in runs rep2 and fix10 (`runs/14-resynchronization.rst`).
-Run rep2 (`make -k -j3 final eco-final grade-final` on a clean clone of commit 08280f0 in an empty
-build folder, with the lock folder beside it) built it from synthesis to its final database. Its
-sign-off at commit 5f9c266 ended `SIGNOFF FAIL lce (not signed off): 27 passed; failed:
-electrical`: the slew of the scan-enable tree in lane 0 reached 0.334 ns at SS (0.344 ns at FF) on
-26 pins, against the library's 0.32 ns. Commit c11150b repairs that tree in release 1.x's ECO
-stage (`flow/lce/eco_scan_enable.tcl`, as release 2.0 does in its own stages). Run fix10, a clone
-of that commit with rep2's build folder of release 1.0, reran only the ECO stage (5 sizing steps,
-2 new buffers, 29 nets rerouted, the check passed on the second attempt) and the finishing stage.
-Its sign-off with `--record` ended `SIGNOFF PASS lce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
-On the same database `make checks report-clock-tree` passed every own check (latency 17 cycles for
-all 26,534 pairs, stage balance 60.4 ps against 94 ps, lane fanout 11, SLVT 0.51% of 85,445
-cells, four-state simulation of the RTL and the netlist, 16 chains of 10,391 flops that each
-shift, and the clock-tree report), the random-start bench passed 55 runs, and `make prove-mutants` passed at commit 858f4ea, whose bridge and event synchronizer
-are the same. `make handoff` wrote the views and their check passed, with all
-20,829 scan-chain pins timed for hold in both hand-off shift files with `lce.spef`.
+Run r30 builds release 1.0 from the RTL of commit 556b7cc (`runs/15-reset-edge.rst`): a clean
+clone with the lock folder beside it and an empty build folder, `make -k -j2 final eco-synth`. The
+route stage ended with +59 ps of setup, +12 ps of hold, no overflow and no violation. Sign-off of
+its final database failed one check, the slew at one register clock pin (61.1 ps at TT against
+60 ps), a clock gate's enable flop hung on a branch net about 30 um from its buffer. Release 1.x's
+ECO stage now gives such a pin a buffer of its own (`flow/lce/eco_clock_leaf.tcl`, commit
+3bdbd32). An earlier form of that repair, which moved the pin to the nearest leaf, passed the
+clock check but missed hold by 0.065 ps at FF on that flop's scan input, and its ECO check needed
+the grade's marker confirmation (commit 350125a). With that repair the ECO stage buffered two clock pins and passed its check on the first attempt.
+Its finishing stage and sign-off were running when this README was written, so release 1.0 is
+not yet signed off on the RTL of 556b7cc.
 
-Run fix11 (`make -k -j3 signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=4` at commit abc2915 on fix10's
-folder, with rep2's folder of release 2.0 copied in) reran nothing of release 1.0's stages. Its
-sign-off ended `SIGNOFF PASS lce: 28 passed` with `--record`, writing the same figures, and
-`SIGNOFF PASS lce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with
-`--release`. The own checks, `make prove-mutants`, the random-start bench (55 runs) and the
-views with their check passed again.
-
-The tag `v1.0` stays at commit 718b141, the release as first signed off on the RTL before the
-repair (run rel1, `runs/08-release.rst`).
+Run fix10's database, on the RTL of 08280f0, was signed off in runs fix10 and fix11 (`SIGNOFF PASS
+lce: 28 passed` with `--record`, 29 with `--release`); the table above gives its figures. The tag
+`v1.0` stays at commit 718b141, the release as first signed off on the RTL before both repairs
+(run rel1, `runs/08-release.rst`).
 
 ### Release 1.1
 
 Release 1.1 adds the ZERO_PIXELS register (0x0014) and raises the ID to version 2. The change is a
 patch to a copy of the RTL and the bench (`eco/`), resynthesized as the reference of equivalence
 and implemented on release 1.0's routed database by adding cells only (`runs/11-eco-zero-pixels.rst`).
-Release 1.1 is not yet rebuilt on the repaired RTL. Its patched bench passes all 12 runs and the
-sign-off's bench, coverage and mutant checks in CI, and the full count range passed
-(`ZERO_PIXELS 07000000 after frame 131`). Run rep2's functional ECO was stopped when release
-1.0's ECO changed, and in fix10 the functional ECO on the repaired database (`The ECO added 688
-cells and reroutes 3017 nets`) was stopped at its first routing attempt to leave the machine to
-the sign-off runs. In run fix11 at commit abc2915 the first routing attempt ended with no
-violation but left 2,129 nets unrouted. Release 1.0's ECO stage now routes nets, and its routing
-drops the guides of every net that it holds, so release 1.0's database keeps guides for 30 of
-86,105 nets, and the nets that the functional ECO rerouted only because they cross an added
-cell had none. Commit 1d0c929 routes those globally. The first attempt of run fix12 then routed
-all 3,017 nets, and the second stopped on a held net without guides that the check had released
-(`net _000257_ has no guides`). Commit a31698d gives every net without guides the guides of
-release 1.0's route stage, as before the repair; a probe on fix10's databases gave guides to all
-86,104 nets. Run fix12's functional ECO at a31698d was running at the end of the session, so
-release 1.1's ECO, sign-off, own checks and views on the repaired RTL have not run.
+Release 1.1 has no signed-off database on the RTL of commit 556b7cc yet. Its patched bench passes
+all 12 runs on that RTL, and the sign-off's bench, coverage and mutant checks passed at commit
+f690557 (`make ci-function-eco`), whose RTL and bench are the last commit's.
 
-The tag `v1.1` stays at commit 15a70e1, the release as signed off on the RTL before the repair
+Its functional ECO ran twice in run r30 on release 1.0's new database. The first stopped at the
+chain trace, since one scan path of the new layout passes six hold buffers, one more than the
+trace followed (commit 58ec2b7 follows up to 16). The second added 719 cells and rerouted 3,076
+nets, and it was stopped at its first routing attempt when release 1.0's ECO stage had to run
+again (see Release 1.0), since release 1.1 starts from that stage's database. Commit f690557 gives
+the router the minimum-area patches of held wires from the second routing attempt on: in run
+fix12 the ECO check failed six attempts on a corner spacing on M2 against such a patch, which the
+router did not see, and one more attempt from that state with the patches passed the check. A
+whole functional ECO with the change has not run.
+
+The tag `v1.1` stays at commit 15a70e1, the release as signed off on the RTL before both repairs
 (run rc2, `runs/12-release-1.1.rst`).
 
 ![Cells that the ECO of release 1.1 added](doc/images/lce_eco_cells.png)
@@ -135,20 +120,22 @@ file (`grade/design.json`), repairs (`grade/repairs.tcl`) and sign-off configura
 (`signoff/lce_1125.toml`, which includes the locked `signoff/lce_1125.limits.toml`). Its closure
 and the release runs before the repair are in `runs/13-release-2.0.rst`.
 
-Run rep2 built the grade from synthesis of the repaired, patched RTL: the clock stage kept +29 ps
-of setup at 888 ps (rel4: +26 ps), and detailed routing ended with +13 ps of setup, +12 ps of hold,
-no overflow and no violation (rel4: +16 ps and +14 ps). Its ECO added 18 hold buffers and
-rerouted 88 nets, passing its check on the second attempt. The finishing stage ended with +37 ps of setup and +12 ps of hold in the flow's own timing, SLVT
-cells at 1.6% and a static drop of 2.45% and 2.29% by the flow's estimate (rel4: +41 ps, +12 ps,
-1.6%). Run fix11 at commit abc2915 reran its ECO stage, since `flow/lce/eco.tcl` changed, and
-the stage gave the same figures line as rep2 (18 cells, 88 nets, check passed on the second
-attempt); the finishing stage did not rerun, since the ECO database came out as before. Its
-sign-off ended `SIGNOFF PASS lce-1125: 28 passed` with `--record` (setup +35.6 ps at SS, hold
-+12.0 ps at FF, 106.7 mW at TT, IR drop 1.03%, clock slew 41.9 ps) and `SIGNOFF PASS lce-1125:
-29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with `--release`. `make
-grade-checks` passed (stage balance 49.5 ps, L8 65.4 ps to L9 114.9 ps, against 89 ps; 16 chains
-of 10,467 flops that each shift) and `make grade-paths GRADE_PATH_STAGE=final` ran. Its views
-were not written in fix11, because `make signoff` builds them after release 1.1, which failed.
+Run r30 builds the grade from synthesis of the RTL of commit 556b7cc with release 1.1's patch, in
+a clean clone of its own (`make grade-cts`, then `make grade-final` once release 1.0's detailed
+route had ended). The clock stage left -11 ps of setup on the path from `st_out_tready` to
+`u_aligner.outstanding`, which crosses the die from the east pin to the aligner, and detailed
+routing ended with +5 ps of setup and +14 ps of hold in the flow's own timing on global routes, no
+overflow and no violation. On its own extraction the ECO stage read +29 ps of setup and +9 ps of
+hold before its repair. It added 12 cells, rerouted 62 nets and passed its check on the third
+attempt, after releasing held nets for a corner spacing on M2 and an end-of-line rule on M4. The
+finishing stage ended with +29 ps of setup and +12 ps of hold, SLVT cells at 3.2% and a static
+drop of 2.34% and 2.27% by the flow's estimate. Its sign-off (`--record`, at commit 350125a) had passed
+every group that had ended, setup and hold among them, when this README was written, and the run
+with the release bars had not started.
+
+Run fix11's database, on the RTL of 08280f0, was signed off at commit abc2915 (`SIGNOFF PASS
+lce-1125: 28 passed` with `--record`: setup +35.6 ps, hold +12.0 ps, 106.7 mW; 29 passed with
+`--release`).
 
 ![Layout of release 2.0, coloured by unit](doc/images/lce_1125_layout.png)
 
@@ -162,25 +149,32 @@ stream pins.
 
 `signoff/pending` lists no item. These points stay open:
 
-- Release 1.1 is not yet signed off on the repaired RTL (see its status). The tags `v1.0` and
-  `v1.1` mark the releases as signed off before the repair, and no tag marks the repaired ones.
-- One uninterrupted `make signoff` of all three releases at one commit was not made. Releases 1.0
-  and 2.0 were signed off at commit abc2915; the later commits change the hand-off constraint
-  writer and view check (550cb9c), release 1.1's functional ECO (1d0c929, a31698d) and documents.
-- Commit 550cb9c makes the hand-off constraint files propagate the clocks and the view check
-  judge the slack of the shift files, `scan_en` included. The check ran on fix10's release 1.0
-  views (fails on the files as written before, passes on the files that 550cb9c writes: setup
-  +4,850.9 ps and hold +20.4 ps at SS, `scan_en` +7,385.2 ps and +39.6 ps) and in `make
-  demo-views-shift`. The views of releases 1.0 and 2.0 were being written again at commit
-  a31698d at the end of the session, so no `make handoff` at a31698d has passed yet.
+- Release 1.1 is not signed off on the RTL of commit 556b7cc (see its status). The tags `v1.0` and
+  `v1.1` mark the releases as signed off before both repairs, and no tag marks the repaired ones.
+- One uninterrupted `make signoff` of all three releases at one commit was not made. Run r30 built
+  releases 1.0 and 2.0 in two folders and moved each to later commits between stages (see
+  `runs/15-reset-edge.rst`). Release 2.0's ECO stage ran at commit 350125a. The later commits
+  change `flow/lce/eco_clock_leaf.tcl` and `flow/lce/eco_function.tcl`, which the grade does not
+  run, but the grade's ECO stamp lists its copy of the first, so a make at the last commit reruns
+  release 2.0's ECO and finishing stages.
 - Sign-off itself times the shift mode with `scan_en` held high, so only the view check and the
   flow's shift repair sessions judge `scan_en` against its 2.0 ns budget.
-- Rows S3, S4, S5 and S7 of the design review list what the resynchronization leaves: a frame
-  start that follows a word without `tlast` in the next cycle is discarded, the state side
-  pauses one cycle after each discarded row end (up to about 3,600 cycles of `pix_in` wait after
-  an error early in a 4,096-row frame), an error found after the pixel stream has passed its
-  next frame start loses that frame too, and a transfer at the edge at which the core reset acts
-  is dropped.
+- Rows S3, S4 and S5 of the design review list what the resynchronization leaves: a frame start
+  that follows a word without `tlast` in the next cycle is discarded, the state side pauses one
+  cycle after each discarded row end (up to about 3,600 cycles of `pix_in` wait after an error
+  early in a 4,096-row frame), and an error found after the pixel stream has passed its next frame
+  start loses that frame too.
+- The clock-leaf repair of `grade/repairs.tcl` moves any register clock pin over its limit to a
+  leaf of the ungated tree, including a pin behind a clock gate, which would drop its gate. It
+  moved no pin in r30 and earlier grade runs passed equivalence. Release 1.x's repair
+  (`flow/lce/eco_clock_leaf.tcl`) keeps such pins in place; the grade's was not changed, since
+  that would rerun release 2.0 from its clock stage.
+- The first routing attempt of release 1.1's functional ECO and release 1.x's ECO stage
+  (`flow/lce/eco_route.tcl`) still hold wires without their minimum-area patches, so they can
+  leave a corner spacing against a held net that only a later attempt mends.
+- The reset rows of the specification's delay table were measured with a probe bench outside the
+  repository (5 seeds of 2,000 trials, random clock phases, and builds with one late resolution in
+  each synchronizer); the bench prints only the fixed-phase figure.
 - The margins of `grade/repairs.tcl` rest on offsets read on rel2, rel3 and dev1125d (sign-off
   reads ports about 10 ps and SRAM pins 4 ps below the flow's own timing); they are not derived
   from the timers, and why the flow's reference register for the port delays differs from
@@ -210,10 +204,13 @@ stream pins.
 
 CI (`.ci/run` on a clean clone with an empty HOME and the lock folder beside it) passed all 12
 steps on commit 5f9c266 in 1,810 seconds and on commit 4530de5 in 1,466 seconds, each at a lower
-priority beside the layout and sign-off runs. The commits after 4530de5 change only this README
-and the run record. CI was not run on the commits of the last session (550cb9c to the last);
-they change the hand-off and ECO scripts, the view check, its demonstration and documents, none
-of which CI's steps read, and `python3 -m pytest -q tests` passed on 550cb9c.
+priority beside the layout and sign-off runs. A whole CI run was not made on the commits from
+556b7cc on. Their steps ran one by one instead: `make ci-model` and `python3 -m pytest -q tests`
+at the last commit, `make ci-function` and `make ci-function-eco` at commit f690557 (bench,
+coverage and mutants of both releases passed; the RTL and bench have not changed since), and
+`make ci-early ci-floorplan` and `make grade-early grade-floorplan-check grade-lock` on run r30's
+placed databases at commit 350125a. The flow checks of `ci-flow` and `grade-ci-flow` did not run
+as CI steps; run r30 built the same stages through placement on the same RTL and scripts.
 
 ## Using the repository
 
@@ -257,7 +254,8 @@ and run in `make signoff`.
 
 Each flow stage, the latency bench of `make checks` and each hand-off view is rerun only when the
 content of its inputs changes: its scripts, sources and constraints, the settings that its
-scripts read (`FLOW_HOME`, `NUM_THREADS`, `ECO_SPEF`, `ECO_HOLD_MARGIN`, `ECO_SCAN_ENABLE`) and the output of the
+scripts read (`FLOW_HOME`, `NUM_THREADS`, `ECO_SPEF`, `ECO_HOLD_MARGIN`, `ECO_SCAN_ENABLE`,
+`ECO_CLOCK_LEAF`, `ECO_CONFIRM`) and the output of the
 stage before it. File dates play no part, so a fresh checkout over a stamped build folder reruns
 nothing. `scripts/stamp.py` keeps a stamp for each target in `build/lce/stamps/` with the hash of
 every input and of the output that they made. `make -n` prints a `stamp:` line with the reason for
