@@ -116,7 +116,21 @@ endpoint, and passed its check on the first attempt:
    Clock pin g_lane[1].u_lane.trap_class[0].stage0_occupancy[11]_reg/CLK at 56.9 ps on clknet_2_0_0_g_lane[1].u_lane.gate[0].u_clock_gate.gated_clk: a buffer of its own at 30.6 48.7 um
    stage=eco cells=85023 ... eco_cells=2 eco_nets=13 before_setup_ps=72 before_hold_ps=6 released_nets=0 drc=0
 
-Its finishing stage and sign-off had not ended when this record was written.
+Sign-off of the final database at commit 3bdbd32:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1019 s
+   PASS  clocks       13 of 13 items passed, 1468 s
+   PASS  drc          3 of 3 items passed, 2314 s
+   figures: ... power_mw=100.05 period_ns=0.941 setup_slack_ns=0.082746 hold_slack_ns=0.00562 timed_endpoints=43078 ... throughput_gpix_s=2.1234
+   SIGNOFF PASS lce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst register clock-pin slew is now 25.9 ps at TT. On the same database ``make checks
+report-clock-tree`` passed (latency 17 cycles, stage balance 40.5 ps, fanout 15, SLVT 0.38% of
+85,023 cells, four-state simulation, 16 chains of 10,392 flops), ``make check-random-start``
+passed 55 runs, and ``make handoff picture`` passed its view check with all 20,831 chain pins
+timed for hold in both shift files.
 
 Release 2.0
 -----------
@@ -138,8 +152,18 @@ released two held nets after a corner spacing on M2 (attempt 1) and one after an
 on M4 (attempt 2), and passed the third attempt.
 
 Sign-off of that database (``signoff run signoff/lce_1125.toml -j 5 --record``, at commit
-350125a in its clone) passed every group that had ended when this record was written, setup and
-hold (36 of 36), clocks, electrical, equivalence, LVS, bench, coverage and IR drop among them.
+350125a in its clone) passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 544 s
+   PASS  clocks       13 of 13 items passed, 1451 s
+   figures: ... power_mw=106.35 period_ns=0.888 setup_slack_ns=0.045654 hold_slack_ns=0.012116 timed_endpoints=43384 ... throughput_gpix_s=2.2483
+   SIGNOFF PASS lce-1125: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make grade-checks`` passed on the same database (stage balance 30.3 ps, L8 72.8 ps to L12
+103.1 ps, against 89 ps; lane fanout 10; SLVT 3.22% of 89,080 cells; 16 chains of 10,468 flops
+that each shift), and ``make grade-picture`` drew ``doc/images/lce_1125_layout.png``.
 
 Release 1.1
 -----------
@@ -164,8 +188,7 @@ What was not run
 ----------------
 
 Release 1.1's functional ECO with the patch change, its timing ECO, finishing stage, sign-off,
-own checks and views, the sign-off runs with the release bars (``--release``) of releases 1.0
-and 2.0, and one uninterrupted ``make signoff`` of all three releases at one commit. The own
-checks, views and picture of releases 1.0 and 2.0 on r30's databases run after their finishing
-stages and are not recorded here.
+own checks and views; the sign-off run of release 1.0 with the release bars (``--release``), and
+release 2.0's, which was running with its views when this record was written; and one
+uninterrupted ``make signoff`` of all three releases at one commit.
 

@@ -451,11 +451,11 @@ something.
      - 10,974
      - 14-resynchronization
    * - r30
-     - the three releases from 556b7cc: release 1.0 to its final stage, sign-off failed the clock-pin slew (61.1 ps at TT) on one flop; ECO reruns with the clock pin repairs; release 2.0 to its final stage and sign-off; release 1.1's functional ECO stopped
+     - the three releases from 556b7cc: release 1.0's first sign-off failed the clock-pin slew (61.1 ps at TT); after the ECO's clock pin buffers SIGNOFF PASS lce (28, ``--record``) and SIGNOFF PASS lce-1125 (28, ``--record``); release 1.1's functional ECO stopped
      - 85,023 (1.0), 89,080 (2.0)
-     - 0 (+72 final 1.0; +29 final 2.0)
+     - 0 (+82.7 sign-off 1.0; +45.7 sign-off 2.0)
      - 0
-     - +6 (ECO 1.0); +12 (final 2.0)
+     - +5.6 (sign-off 1.0); +12.1 (sign-off 2.0)
      - 0
      - 0 (13 rerouted nets 1.0, 62 in 2.0)
      - 10,904 (1.0), 11,318 (2.0)

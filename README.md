@@ -15,45 +15,44 @@ gives which of them are signed off.
 
 ![Layout of lce, coloured by unit](doc/images/lce_layout.png)
 
-The picture shows the final layout of release 1.0 from run fix10, drawn by `make picture`
+The picture shows the final layout of release 1.0 from run r30, drawn by `make picture`
 (`scripts/draw_layout.py`). The nine macros stand flush against the north edge: the pixel buffer
 and parameter memories in the west, the write-back banks in the east. Lane 1 fills the north and
-the middle under the macros, lane 0 the south, the write-back logic lies in the east beside its
+the middle under the macros, lane 0 the south and the east, the write-back logic lies in the north-east beside its
 banks, and the aligner and the register interface sit near their pins on the west and south
 edges.
 
 ## Targets and results
 
-The table gives release 1.0's figures from run fix10 (`runs/14-resynchronization.rst`), on the
-RTL of commit 08280f0, before the repair of commit 556b7cc. Sign-off ran on that database at commit
-c11150b with `--record`, and the figures are the ones it wrote into `runs/signoff.csv`, where the
-`lce` rows still hold them. Run r30 builds release 1.0 on the RTL of 556b7cc, and its figures
-replace these once it is signed off (see Status). The `lce-1125` rows hold release 2.0's figures
-from run fix11, and the `lce-eco` rows release 1.1's from before both repairs
+The table gives release 1.0's figures from run r30 on the RTL of commit 556b7cc
+(`runs/15-reset-edge.rst`). Sign-off ran on its final database at commit 3bdbd32 with
+`--record`, and the figures are the ones it wrote into `runs/signoff.csv`; the own checks and the
+views ran on the same database at the same commit. The `lce-1125` rows of `runs/signoff.csv` hold
+release 2.0's figures from run r30, and the `lce-eco` rows release 1.1's from before both repairs
 (`runs/12-release-1.1.rst`).
 
-| Target | Specification | Release 1.0 (fix10) | Met |
+| Target | Specification | Release 1.0 (r30) | Met |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps | +66.9 ps worst slack (func, SS) | yes |
-| Hold at SS, TT and FF, both modes | 0 ps or more | +8.1 ps worst (FF, func and shift) | yes |
+| Core clock, setup at SS with 5% OCV | 941 ps | +82.7 ps worst slack (func, SS) | yes |
+| Hold at SS, TT and FF, both modes | 0 ps or more | +5.6 ps worst (FF, func and shift) | yes |
 | Fabric clock | 4.0 ns, asynchronous | timed, crossings bounded to 0.941 ns (sign-off `crossings`, `exceptions`) | yes |
 | Throughput | 2.1 Gpixel/s or more | 2.1234 Gpixel/s (45,056 pixels in 22,545 cycles, `+test=workload`) | yes |
 | Latency | 19 cycles at most, identical | 17 cycles for all 26,534 pairs admitted while `st_out_tready` was high (`make check-latency`) | yes |
-| Stage balance | 94 ps | 60.4 ps, L4 81.4 ps to L10 141.8 ps (`make check-stage-balance`) | yes |
-| Lane register fanout | 24 loads | 11 loads (`make check-fanout`) | yes |
-| SLVT share | 28% of cells | 0.51% of 85,445 cells (`make check-slvt`) | yes |
-| Clock-pin slew at TT | 60 ps | 32.9 ps worst (sign-off `clocks`) | yes |
-| Clock trees | port registers within 5% or 30 ps of the mean | within the limit at every corner (sign-off `clocks`); `clk` registers 246.7 to 305.2 ps at SS, slowest edge 44.3 ps | yes |
-| Static IR drop | 3% per rail | 0.97% (6.8 mV), SRAM power as specified | yes |
-| Scan | 16 chains, balanced within one flop | 16 chains, 10,391 flops, every chain shifts (`make check-scan`) | yes |
-| Slew and capacitance | the library's limits (0.32 ns slew) | passed (sign-off `electrical`) after the ECO stage's scan-enable repair | yes |
-| Outline | 2.5:1, 54% starting utilization | 265.626 x 106.110 um core (2.503:1), 53.4% at floorplan | yes |
+| Stage balance | 94 ps | 40.5 ps, L1 83.9 ps to L10 124.4 ps (`make check-stage-balance`) | yes |
+| Lane register fanout | 24 loads | 15 loads (`make check-fanout`) | yes |
+| SLVT share | 28% of cells | 0.38% of 85,023 cells (`make check-slvt`) | yes |
+| Clock-pin slew at TT | 60 ps | 25.9 ps worst (sign-off `clocks`) | yes |
+| Clock trees | port registers within 5% or 30 ps of the mean | within the limit at every corner (sign-off `clocks`): `clk` port registers 13.1 ps from their mean at SS (limit 47.1 ps) | yes |
+| Static IR drop | 3% per rail | 0.97% (6.8 mV, VSS), SRAM power as specified | yes |
+| Scan | 16 chains, balanced within one flop | 16 chains, 10,392 flops, every chain shifts (`make check-scan`) | yes |
+| Slew and capacitance | the library's limits (0.32 ns slew) | passed (sign-off `electrical`) | yes |
+| Outline | 2.5:1, 54% starting utilization | 265.626 x 106.110 um core (2.503:1), 53.1% at placement | yes |
 | Die area | 28,900 to 29,100 um2 | 267.786 x 108.270 um, 28,993 um2 | yes |
-| Cells | about 78,000 synthesized (corrected from 50,000), at most 100,000 placed | 76,883 synthesized, 85,445 placed | yes |
+| Cells | about 78,000 synthesized (corrected from 50,000), at most 100,000 placed | 76,164 synthesized, 85,023 placed | yes |
 | DRC, LVS, routing | no error beyond a stock block's | clean (sign-off `drc`, `lvs`, `routing`) | yes |
 | Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | yes |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make handoff`), every one of 20,829 scan-chain pins timed for hold in the shift files | yes |
-| Power | | 100.0 mW at TT on the workload, 56.9 mW of it SRAM (estimate); leakage 1.217 mW | |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make handoff`), every one of 20,831 scan-chain pins timed for hold in the shift files | yes |
+| Power | | 100.0 mW at TT on the workload, 56.9 mW of it SRAM (estimate); leakage 1.214 mW | |
 
 The planned size of 50,000 cells was an early estimate. Two lanes are the setting nearest it, since
 the block grows in whole lanes of about 26,500 cells: 77,527 cells with two lanes in the first
@@ -73,8 +72,14 @@ ECO stage now gives such a pin a buffer of its own (`flow/lce/eco_clock_leaf.tcl
 3bdbd32). An earlier form of that repair, which moved the pin to the nearest leaf, passed the
 clock check but missed hold by 0.065 ps at FF on that flop's scan input, and its ECO check needed
 the grade's marker confirmation (commit 350125a). With that repair the ECO stage buffered two clock pins and passed its check on the first attempt.
-Its finishing stage and sign-off were running when this README was written, so release 1.0 is
-not yet signed off on the RTL of 556b7cc.
+Sign-off of the final database at commit 3bdbd32 (`signoff run signoff/lce.toml -j 5 --record`)
+ended `SIGNOFF PASS lce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`, with the figures of the table above. On the same database `make checks
+report-clock-tree` passed every own check, `make check-random-start` passed 55 runs, and `make
+handoff picture` wrote the views and the picture, and the view check passed with all 20,831
+scan-chain pins timed for hold in both shift files. `make prove-mutants` passed at commit 556b7cc
+on the same bridge and event synchronizer. The run with the release bars (`--release`) was not
+made on this database.
 
 Run fix10's database, on the RTL of 08280f0, was signed off in runs fix10 and fix11 (`SIGNOFF PASS
 lce: 28 passed` with `--record`, 29 with `--release`); the table above gives its figures. The tag
@@ -129,9 +134,11 @@ overflow and no violation. On its own extraction the ECO stage read +29 ps of se
 hold before its repair. It added 12 cells, rerouted 62 nets and passed its check on the third
 attempt, after releasing held nets for a corner spacing on M2 and an end-of-line rule on M4. The
 finishing stage ended with +29 ps of setup and +12 ps of hold, SLVT cells at 3.2% and a static
-drop of 2.34% and 2.27% by the flow's estimate. Its sign-off (`--record`, at commit 350125a) had passed
-every group that had ended, setup and hold among them, when this README was written, and the run
-with the release bars had not started.
+drop of 2.34% and 2.27% by the flow's estimate. Its sign-off (`signoff run signoff/lce_1125.toml -j 5
+--record`, at commit 350125a) ended `SIGNOFF PASS lce-1125: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`, with setup +45.7 ps at SS, hold +12.1 ps at FF, 106.4 mW
+at TT and 89,080 placed cells; `runs/signoff.csv` holds these figures in its `lce-1125` rows. Its run with the release bars
+(`--release`) and its views were running when this README was written and are not recorded.
 
 Run fix11's database, on the RTL of 08280f0, was signed off at commit abc2915 (`SIGNOFF PASS
 lce-1125: 28 passed` with `--record`: setup +35.6 ps, hold +12.0 ps, 106.7 mW; 29 passed with
@@ -139,11 +146,13 @@ lce-1125: 28 passed` with `--record`: setup +35.6 ps, hold +12.0 ps, 106.7 mW; 2
 
 ![Layout of release 2.0, coloured by unit](doc/images/lce_1125_layout.png)
 
-The picture shows the final layout of release 2.0 from run rel4, before the repair, drawn by
-`make grade-picture` (`scripts/draw_layout.py`). The macros stand where release 1.1 has them. The
-placer put lane 1 under the parameter memories and the write-back banks in the north, lane 0 along
-the south, the write-back logic in the east beside its banks and the aligner in the west beside the
-stream pins.
+The picture shows the final layout of release 2.0 from run r30, drawn by `make grade-picture`
+(`scripts/draw_layout.py`). The macros stand where release 1.1 has them. Lane 1 fills the north
+under the parameter memories and the middle, lane 0 the south and the east, the write-back logic
+lies in the north-east beside its banks, the aligner along the west edge beside the stream pins,
+and the register interface near the south edge. `make grade-checks` passed on that database
+(latency 17 cycles for all 26,534 pairs, stage balance 30.3 ps against 89 ps, lane fanout 10,
+SLVT 3.22% of 89,080 cells, four-state simulation, 16 chains of 10,468 flops that each shift).
 
 ### Open points
 
