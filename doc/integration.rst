@@ -10,10 +10,12 @@ and 16 scan chains use the south edge. This note is for you if you place the blo
 function and the timing rules are in *Lag correction engine specification*, and every port and
 register is in *Lag correction engine interface*.
 
-Each figure below names the flow run that produced it. Release 1.0 is run rel1, a clean rebuild
-of commit 718b141 that passed sign-off. Run r5 was built from the same flow in the working tree, and
-its final netlist and DEF are identical to rel1's byte for byte, so a figure of run r5 holds for
-the release as well.
+Each figure below names the flow run that produced it. The databases of the three releases are
+those of run r31, which signed off releases 1.0, 1.1 and 2.0 in one ``make signoff`` at commit
+17f1adf on the RTL of commit 556b7cc. Runs r5, rc2 and rel2 laid out the releases on the RTL before
+its repairs (release 1.0 as tagged ``v1.0``, commit 718b141), so a figure of those runs describes
+that layout. ``make handoff``, ``make eco-handoff`` and ``make grade-handoff`` write the views of
+the current databases, and their figures replace the earlier runs' where they differ.
 
 
 Hand-off views
@@ -23,10 +25,10 @@ Hand-off views
 ``build/lce/handoff/`` by default. Set ``BUILD_DIR`` to take another run, as in
 ``make handoff BUILD_DIR=build/flow/r5``, or run ``make signoff``, which builds the views last. No view is kept in the repository.
 ``make eco-handoff`` writes release 1.1's views the same way into ``build/lce_eco/handoff/``. Its LEF is
-byte for byte release 1.0's (run rc2), since the ECO keeps the outline, pins, grid and
+byte for byte release 1.0's (runs rc2 and r31), since the ECO keeps the outline, pins, grid and
 obstructions. Take release 1.1's Liberty views, netlist and parasitics, since the new registers
 load the clock trees. ``make grade-handoff`` writes release 2.0's views into ``build/lce_1125/handoff/``;
-its LEF is byte for byte release 1.1's as well (run rel2), and every other view is its own (see
+its LEF is byte for byte release 1.1's as well (runs rel2 and r31), and every other view is its own (see
 the last section).
 
 .. list-table::
@@ -318,8 +320,9 @@ These are rising-edge figures. Run r5 gives each SRAM a clock leaf of its own. A
 its ``clk`` range are register clock pins in the lanes, and at FF the longest ``clk`` insertion
 delay ends at the SRAM clock pin of parameter memory 2.
 
-The sign-off run on run r5 measured the port registers at every corner, with sign-off's parasitics.
-No port register lies further from the mean arrival of its clock than the limit, 5% of the period.
+Release 1.0's sign-off in run r31 measured the port registers at every corner, with sign-off's
+parasitics. No port register lies further from the mean arrival of its clock than the limit, 5% of
+the period.
 
 .. list-table::
    :header-rows: 1
@@ -333,22 +336,22 @@ No port register lies further from the mean arrival of its clock than the limit,
    * - ``clk``
      - SS, TT, FF
      - 363
-     - 269.0, 198.6, 158.3
-     - 22.4, 23.0, 24.1 (limit 47.05)
+     - 268.0, 198.0, 157.9
+     - 13.1, 14.7, 16.8 (limit 47.05)
    * - ``hclk``
      - SS, TT, FF
      - 155
-     - 113.3, 85.1, 69.6
-     - 3.2, 3.1, 3.1 (limit 200)
+     - 109.1, 81.7, 66.4
+     - 3.7, 3.1, 2.9 (limit 200)
    * - ``scan_clk``
      - SS, TT, FF
-     - 519
-     - 266.3, 196.7, 156.8
-     - 156.1, 114.2, 89.6 (limit 500)
+     - 520
+     - 265.2, 196.0, 156.3
+     - 159.5, 117.0, 92.5 (limit 500)
 
-The same run put the slowest clock edge at TT at 32.9 ps (``scan_lockup_2_1``), within the 60 ps
-limit. In release 1.1 that latch's leaf, ``clknet_4_7__leaf_hclk``, carries two of the new
-registers, and the same pin reads 36.7 ps (run rc2, ``make eco-leaves``). ``make report-clock-tree`` gives every group of clock pins with sign-off's parasitics of each
+The same run put the slowest clock edge at TT at 25.9 ps (``scan_lockup_2_1``), within the 60 ps
+limit, and release 1.1's sign-off in run r31 reads the same pin at 25.9 ps as its slowest.
+``make report-clock-tree`` gives every group of clock pins with sign-off's parasitics of each
 corner, as below for run r5 (functional mode, rising edges, ps).
 
 .. list-table::
@@ -854,12 +857,9 @@ Release 2.0 is release 1.1's function closed at 1.125 GHz, for the 64 frames/s m
 Its RTL, registers, ID and pins are release 1.1's, and it is a new implementation from synthesis in
 a build folder of its own (``build/lce_1125/``). Take its views from ``make grade-handoff``, which
 writes them into ``build/lce_1125/handoff/``. This section gives what changes for the chip. Its
-figures come from run dev1125e (``runs/13-release-2.0.rst``): the database that the release run
-rel4 built at commit f8de64d, signed off (``SIGNOFF PASS lce-1125: 29 passed``, and with
-``--release``), checked and written out as views at commit 3279b47. The earlier runs rel2 and
-dev1125d gave the same power and IR drop within 0.1 mW and 0.01 mV. No single release run has
-yet signed off all three releases at one commit (README, Status), so the views of a later release
-run replace these.
+figures come from run dev1125e (``runs/13-release-2.0.rst``), on the RTL before its repairs,
+except where a figure names run r31, whose database is the release (``SIGNOFF PASS lce-1125: 28
+passed`` with ``--record`` and 29 with ``--release`` at commit 17f1adf).
 
 Outline, pins and views
 -----------------------
@@ -907,7 +907,7 @@ ideally, shortest to longest over every sink of the tree.
      - 51.5 to 61.4
 
 The second gives sign-off's mean register arrival of each clock with 5% OCV and the block SDC's
-driver on the clock pin, from the same run.
+driver on the clock pin, from the sign-off runs of both releases in run r31.
 
 .. list-table::
    :header-rows: 1
@@ -919,24 +919,24 @@ driver on the clock pin, from the same run.
      - Release 2.0, mean arrival (ps)
    * - SS
      - ``clk``
-     - 270.2
-     - 268.8
+     - 271.1
+     - 272.1
    * - SS
      - ``hclk``
-     - 114.3
-     - 108.0
+     - 116.2
+     - 111.2
    * - TT
      - ``clk``
-     - 199.5
-     - 198.9
+     - 200.3
+     - 201.3
    * - FF
      - ``clk``
-     - 159.0
-     - 158.9
+     - 159.8
+     - 160.7
    * - FF
      - ``hclk``
      - 70.0
-     - 63.5
+     - 66.0
 
 Port budgets and resets
 -----------------------

@@ -2,7 +2,8 @@ Stream handshake at the core reset (r30)
 ========================================
 
 This record covers the repair of a transfer that completed at the port at the edge at which the
-core reset acted, and run r30, which laid out releases 1.0, 1.1 and 2.0 again on the repaired RTL.
+core reset acted, run r30, which laid out releases 1.0, 1.1 and 2.0 again on the repaired RTL, and
+run r31, which signed off all three at one commit.
 
 Fault and repair
 ----------------
@@ -181,14 +182,79 @@ against the minimum-area patch on a via pad of a held net (``_044258_`` and ``_0
 turn), which the router did not see, since the held wires are copied into special wiring as
 paths and vias only. Commit f690557 adds those patches from the second attempt on. One more
 attempt from fix12's failed state with the change passed the check (``Checked 2 rerouted nets in
-1 tiles: 0 violations against held nets, 0 among rerouted nets``). A whole functional ECO with
-the change has not run.
+1 tiles: 0 violations against held nets, 0 among rerouted nets``). Run r31 below ran the whole
+functional ECO with the change.
 
-What was not run
-----------------
+Run r31: the three releases at one commit
+-----------------------------------------
 
-Release 1.1's functional ECO with the patch change, its timing ECO, finishing stage, sign-off,
-own checks and views; the sign-off run of release 1.0 with the release bars (``--release``), and
-release 2.0's, which was running with its views when this record was written; and one
-uninterrupted ``make signoff`` of all three releases at one commit.
+Run r31 is one ``make -k -j3 --output-sync=target signoff SIGNOFF_RELEASE=1 SIGNOFF_JOBS=5`` at
+commit 17f1adf, started at 22:33 UTC in r30's first clone (its build folder, with r30's release
+2.0 folder copied in beside release 1.0's, the lock folder beside the clone). ``make -n`` before the
+run listed the stages that it would rerun: release 1.1's functional ECO and everything after it
+(no database yet), and release 2.0's script copy, since the commits after 350125a change
+``flow/lce/eco_clock_leaf.tcl`` and ``flow/lce/eco_function.tcl``. Release 1.0's stages were up to
+date.
 
+Release 2.0's ECO stage reran from its route database and took the same course as in r30 (attempt
+1: two corner spacings on M2 confirmed, attempt 2: an end-of-line rule on M4, attempt 3 passed).
+Its ECO database (``e0515683``) and final netlist (``8fb25751``) came out byte for byte r30's, so
+the finishing stage gave r30's database again.
+
+Release 1.1's functional ECO ran on release 1.0's ECO database with the changes of commits
+58ec2b7 and f690557:
+
+.. code-block:: text
+
+   Added 405 cells of the patched netlist, 76 of them scan flops
+   Added 73 gates of the hand patch
+   Added 3 clock buffers under new clock gates
+   Chains after the ECO: 654 655 655 655 654 655 654 654 654 654 654 654 654 654 654 654 flops
+   Added 75 buffers on long and heavily loaded nets
+   Hold repair in shift mode added 128 cells
+   The ECO added 684 cells and reroutes 2988 nets
+   Checked 2988 rerouted nets in 15 tiles: 35 violations against held nets, 34 among rerouted nets
+   Error: eco_check_tiles.tcl, 148 the rerouted nets have 35 violations; released 18 held nets for the next attempt
+   Running flow/lce/eco_reroute.tcl, attempt 2
+   Checked 36 rerouted nets in 11 tiles: 0 violations against held nets, 0 among rerouted nets
+
+The first attempt still holds wires without their minimum-area patches (``eco_route.tcl``). The
+timing ECO found 3 hold endpoints at 7 ps and added 3 buffers (12 rerouted nets, check passed on
+the first attempt), and no register clock pin was over 50 ps. The finishing stage:
+
+.. code-block:: text
+
+   stage=final cells=85710 ... setup_ps=20 hold_ps=12 stage_spread_ps=40 fanout_max=15 slvt_pct=0.4 ir_vdd_pct=4.08 ir_vss_pct=2.06
+
+Sign-off results, each release with ``--record`` and then with ``--release`` in a folder of its
+own:
+
+.. code-block:: text
+
+   SIGNOFF PASS lce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lce-1125: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lce-1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lce-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lce-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.0's and 2.0's recorded figures were r30's unchanged, so ``runs/signoff.csv`` changed only
+in its ``lce-eco`` rows. Release 1.1's worst setup path at SS is +20.2 ps, from
+``u_output_stage.transport_pixels[4]_reg`` to ``u_ahb_regs.zero_hold[24]_reg``, and its worst hold
++10.3 ps at FF in shift mode, from ``scan_in[0]`` to a lane flop's scan input (at least 10 ps
+required). 687 cells added, 2,593 nets rerouted, 100.14 mW, clock-pin slew 25.9 ps at TT.
+
+After the sign-off runs make ran, on the same databases: for release 1.0 ``make checks
+report-clock-tree prove-mutants check-random-start`` and ``make handoff`` (every check passed, 55
+runs from a random start, 20,831 chain pins timed in the views); for release 1.1 ``make
+eco-checks`` (stage balance 40.4 ps, L5 84.0 ps to L10 124.4 ps; fanout 15; SLVT 0.38% of 85,710
+cells; 16 chains of 10,468 flops; latency 17 cycles for 26,534 pairs; slowest edge on a loaded
+clock leaf 19.2 ps at TT on ``u_ahb_regs.zero_hold[19]_reg``), ``make eco-bench-full``
+(ZERO_PIXELS 07000000 after frame 131) and ``make eco-handoff`` (20,984 chain pins timed); for
+release 2.0 ``make grade-checks``, ``make grade-paths GRADE_PATH_STAGE=final`` (worst group
+``st_out_tready`` to ``u_aligner.outstanding[3]_reg`` at 58.4 ps) and ``make grade-handoff``
+(20,984 chain pins timed, footprint of release 1.1's LEF). The three ``lce.lef`` files are byte for
+byte the same. Make ended at 02:03 UTC with exit status 0.
+
+CI (``.ci/run`` on a clean clone of 17f1adf with an empty HOME and the lock folder beside it, at
+nice 10 beside r31) passed 12 of 12 steps in 1,152 s.

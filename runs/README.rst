@@ -460,3 +460,13 @@ something.
      - 0 (13 rerouted nets 1.0, 62 in 2.0)
      - 10,904 (1.0), 11,318 (2.0)
      - 15-reset-edge
+   * - r31
+     - one ``make signoff SIGNOFF_RELEASE=1`` at 17f1adf over r30's build folder: release 1.1's functional and timing ECO on release 1.0's database (687 cells, second routing attempt passed), release 2.0's ECO rebuilt byte for byte; SIGNOFF PASS lce (28 and 29 with ``--release``), lce-eco (29 and 30), lce-1125 (28 and 29)
+     - 85,023 (1.0), 85,710 (1.1), 89,080 (2.0)
+     - 0 (+82.7 1.0; +20.2 1.1; +45.7 2.0, sign-off)
+     - 0
+     - +5.6 (1.0); +10.3 (1.1); +12.1 (2.0)
+     - 0
+     - 0 (2,988 rerouted nets in 1.1's functional ECO)
+     - 10,904 (1.0), 10,986 (1.1), 11,318 (2.0)
+     - 15-reset-edge

@@ -31,19 +31,19 @@ lce-1125,synth_cells,78108
 lce-1125,throughput_gpix_s,2.2483
 lce-1125,timed_endpoints,43384
 lce-1125,wire_length_um,374190
-lce-eco,bench_cycles,22546
+lce-eco,bench_cycles,22545
 lce-eco,bench_pixels,45056
-lce-eco,cell_area_um2,11256.2
+lce-eco,cell_area_um2,10986.3
 lce-eco,core_area_um2,28185.6
 lce-eco,die_area_um2,28993.2
 lce-eco,excepted_endpoints,308
 lce-eco,exceptions,8
-lce-eco,hold_slack_ns,0.011688
+lce-eco,hold_slack_ns,0.010349
 lce-eco,max_delays_ns,0.941
 lce-eco,period_ns,0.941
-lce-eco,power_mw,100.755
-lce-eco,setup_slack_ns,0.042064
-lce-eco,synth_cells,78005
-lce-eco,throughput_gpix_s,2.1233
+lce-eco,power_mw,100.136
+lce-eco,setup_slack_ns,0.02015
+lce-eco,synth_cells,78108
+lce-eco,throughput_gpix_s,2.1234
 lce-eco,timed_endpoints,43384
-lce-eco,wire_length_um,384361
+lce-eco,wire_length_um,375373

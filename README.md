@@ -10,49 +10,47 @@ function closed at 1.125 GHz (888 ps) for a 64 frames/s mode of the panel. The R
 at commit 08280f0, so that each input stream resumes at its own next frame start after a
 resynchronization and a frame end or a marker mismatch accepted just before a core reset is still
 counted, and at commit 556b7cc, so that no stream port completes a transfer at the edge at which
-the core enters reset. Run r30 lays the three releases out again on the RTL of 556b7cc. Status
-gives which of them are signed off.
+the core enters reset. Run r31, one `make signoff SIGNOFF_RELEASE=1` at commit 17f1adf, signed off
+all three releases on that RTL; the figures of this README come from it.
 
 ![Layout of lce, coloured by unit](doc/images/lce_layout.png)
 
-The picture shows the final layout of release 1.0 from run r30, drawn by `make picture`
+The picture shows the final layout of release 1.0 (runs r30 and r31), drawn by `make picture`
 (`scripts/draw_layout.py`). The nine macros stand flush against the north edge: the pixel buffer
 and parameter memories in the west, the write-back banks in the east. Lane 1 fills the north and
-the middle under the macros, lane 0 the south and the east, the write-back logic lies in the north-east beside its
-banks, and the aligner and the register interface sit near their pins on the west and south
-edges.
+the middle under the macros, lane 0 the south and the east, the write-back logic lies in the
+north-east beside its banks, and the aligner and the register interface sit near their pins on the
+west and south edges.
 
 ## Targets and results
 
-The table gives release 1.0's figures from run r30 on the RTL of commit 556b7cc
-(`runs/15-reset-edge.rst`). Sign-off ran on its final database at commit 3bdbd32 with
-`--record`, and the figures are the ones it wrote into `runs/signoff.csv`; the own checks and the
-views ran on the same database at the same commit. The `lce-1125` rows of `runs/signoff.csv` hold
-release 2.0's figures from run r30, and the `lce-eco` rows release 1.1's from before both repairs
-(`runs/12-release-1.1.rst`).
+The table gives the figures of run r31 at commit 17f1adf (`runs/15-reset-edge.rst`). Sign-off
+figures are the ones that `signoff run ... --record` wrote into `runs/signoff.csv` (rows `lce`,
+`lce-eco` and `lce-1125`); the own checks and the views ran on the same databases in the same run.
+Release 2.0's limits differ where the Specification column gives a second figure.
 
-| Target | Specification | Release 1.0 (r30) | Met |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps | +82.7 ps worst slack (func, SS) | yes |
-| Hold at SS, TT and FF, both modes | 0 ps or more | +5.6 ps worst (FF, func and shift) | yes |
-| Fabric clock | 4.0 ns, asynchronous | timed, crossings bounded to 0.941 ns (sign-off `crossings`, `exceptions`) | yes |
-| Throughput | 2.1 Gpixel/s or more | 2.1234 Gpixel/s (45,056 pixels in 22,545 cycles, `+test=workload`) | yes |
-| Latency | 19 cycles at most, identical | 17 cycles for all 26,534 pairs admitted while `st_out_tready` was high (`make check-latency`) | yes |
-| Stage balance | 94 ps | 40.5 ps, L1 83.9 ps to L10 124.4 ps (`make check-stage-balance`) | yes |
-| Lane register fanout | 24 loads | 15 loads (`make check-fanout`) | yes |
-| SLVT share | 28% of cells | 0.38% of 85,023 cells (`make check-slvt`) | yes |
-| Clock-pin slew at TT | 60 ps | 25.9 ps worst (sign-off `clocks`) | yes |
-| Clock trees | port registers within 5% or 30 ps of the mean | within the limit at every corner (sign-off `clocks`): `clk` port registers 13.1 ps from their mean at SS (limit 47.1 ps) | yes |
-| Static IR drop | 3% per rail | 0.97% (6.8 mV, VSS), SRAM power as specified | yes |
-| Scan | 16 chains, balanced within one flop | 16 chains, 10,392 flops, every chain shifts (`make check-scan`) | yes |
-| Slew and capacitance | the library's limits (0.32 ns slew) | passed (sign-off `electrical`) | yes |
-| Outline | 2.5:1, 54% starting utilization | 265.626 x 106.110 um core (2.503:1), 53.1% at placement | yes |
-| Die area | 28,900 to 29,100 um2 | 267.786 x 108.270 um, 28,993 um2 | yes |
-| Cells | about 78,000 synthesized (corrected from 50,000), at most 100,000 placed | 76,164 synthesized, 85,023 placed | yes |
-| DRC, LVS, routing | no error beyond a stock block's | clean (sign-off `drc`, `lvs`, `routing`) | yes |
-| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | yes |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make handoff`), every one of 20,831 scan-chain pins timed for hold in the shift files | yes |
-| Power | | 100.0 mW at TT on the workload, 56.9 mW of it SRAM (estimate); leakage 1.214 mW | |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 2.0 | Met |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 941 ps; 2.0: 888 ps | +82.7 ps | +20.2 ps | +45.7 ps | yes |
+| Hold at SS, TT and FF, both modes | 0 ps; 1.1 and 2.0: 10 ps at FF | +5.6 ps (FF) | +10.3 ps (FF, shift) | +12.1 ps (FF) | yes |
+| Fabric clock | 4.0 ns, asynchronous | timed, crossings bounded to the core period (sign-off `crossings`, `exceptions`) | as 1.0 | as 1.0, bounded to 0.888 ns | yes |
+| Throughput | 2.1 Gpixel/s; 2.0: 2.2 Gpixel/s | 2.1234 Gpixel/s (45,056 pixels in 22,545 cycles, `+test=workload`) | 2.1234 Gpixel/s | 2.2483 Gpixel/s | yes |
+| Latency | 19 cycles at most, identical | 17 cycles for all 26,534 pairs admitted while `st_out_tready` was high (`make check-latency`) | 17 cycles, 26,534 pairs | 17 cycles, 26,534 pairs | yes |
+| Stage balance | 94 ps; 2.0: 89 ps | 40.5 ps, L1 83.9 ps to L10 124.4 ps (`make check-stage-balance`) | 40.4 ps, L5 84.0 ps to L10 124.4 ps | 30.3 ps, L8 72.8 ps to L12 103.1 ps | yes |
+| Lane register fanout | 24 loads | 15 loads (`make check-fanout`) | 15 loads | 10 loads | yes |
+| SLVT share | 28% of cells | 0.38% of 85,023 cells (`make check-slvt`) | 0.38% of 85,710 cells | 3.22% of 89,080 cells | yes |
+| Clock-pin slew at TT | 60 ps | 25.9 ps worst (sign-off `clocks`) | 25.9 ps | 20.9 ps | yes |
+| Clock trees | port registers within 5% or 30 ps of the mean | `clk` port registers at most 13.1 ps from their mean at SS (limit 47.1 ps); within the limit at every corner (sign-off `clocks`) | 14.2 ps (limit 47.1 ps) | 13.4 ps (limit 44.4 ps) | yes |
+| Static IR drop | 3% per rail | 0.97% (6.8 mV, VSS), SRAM power as specified | 0.97% (6.8 mV) | 1.03% (7.2 mV) | yes |
+| Scan | 16 chains, balanced within one flop | 16 chains, 10,392 flops, every chain shifts (`make check-scan`) | 16 chains, 10,468 flops | 16 chains, 10,468 flops | yes |
+| Slew and capacitance | the library's limits (0.32 ns slew) | passed (sign-off `electrical`) | passed | passed | yes |
+| Outline | 2.5:1, 54% starting utilization | 265.626 x 106.110 um core (2.503:1), 53.1% at placement | release 1.0's | release 1.0's | yes |
+| Die area | 28,900 to 29,100 um2 | 267.786 x 108.270 um, 28,993 um2 | 28,993 um2 | 28,993 um2 | yes |
+| Cells | about 78,000 synthesized (corrected from 50,000), at most 100,000 placed | 76,164 synthesized, 85,023 placed | 78,108 synthesized (reference), 85,710 placed (687 added by ECO) | 78,108 synthesized, 89,080 placed | yes |
+| DRC, LVS, routing | no error beyond a stock block's | clean (sign-off `drc`, `lvs`, `routing`) | clean | clean | yes |
+| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | the same | the same | yes |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make handoff`), every one of 20,831 scan-chain pins timed for hold in the shift files | 20,984 chain pins timed; LEF byte for byte release 1.0's | 20,984 chain pins timed | yes |
+| Power | | 100.0 mW at TT on the workload, 56.9 mW of it SRAM (estimate); leakage 1.214 mW | 100.1 mW, 56.9 mW SRAM; leakage 1.214 mW | 106.4 mW, 60.3 mW SRAM; leakage 1.239 mW | |
 
 The planned size of 50,000 cells was an early estimate. Two lanes are the setting nearest it, since
 the block grows in whole lanes of about 26,500 cells: 77,527 cells with two lanes in the first
@@ -61,60 +59,68 @@ or cut to meet the estimate. The specification gives the breakdown under "Data f
 
 ## Status
 
+All three releases are signed off on the RTL of commit 556b7cc, which holds both repairs. Run r31
+(`runs/15-reset-edge.rst`) was one `make -k -j3 --output-sync=target signoff SIGNOFF_RELEASE=1
+SIGNOFF_JOBS=5` at commit 17f1adf, from 22:33 to 02:03 UTC, in run r30's build folder with the lock
+folder beside it. Make reran each stage whose inputs had changed content since r30 and no other:
+release 1.0's stages were up to date, release 2.0's ECO and finishing stages reran (their copy of
+`flow/lce/eco_clock_leaf.tcl` had changed) and rebuilt r30's databases byte for byte, and release
+1.1's functional ECO, timing ECO and finishing stage ran for the first time on the repaired RTL.
+Each release then had a sign-off run with `--record` and one with the release bars (`--release`).
+Make ended with exit status 0, every target made.
+
+The tags `v1.0.1`, `v1.1.1` and `v2.0` mark commit 17f1adf, the repaired releases. The tags `v1.0`
+(commit 718b141) and `v1.1` (commit 15a70e1) mark the releases as first signed off, on the RTL
+before both repairs (`runs/08-release.rst`, `runs/12-release-1.1.rst`). No ECO or metal-change
+script of the earlier releases became unneeded: release 1.1 is still release 1.0's database with
+the functional ECO of `eco/`, and every ECO script of `flow/lce/` is called by a stage that
+`make signoff` runs.
+
 ### Release 1.0
 
-Run r30 builds release 1.0 from the RTL of commit 556b7cc (`runs/15-reset-edge.rst`): a clean
-clone with the lock folder beside it and an empty build folder, `make -k -j2 final eco-synth`. The
-route stage ended with +59 ps of setup, +12 ps of hold, no overflow and no violation. Sign-off of
-its final database failed one check, the slew at one register clock pin (61.1 ps at TT against
-60 ps), a clock gate's enable flop hung on a branch net about 30 um from its buffer. Release 1.x's
-ECO stage now gives such a pin a buffer of its own (`flow/lce/eco_clock_leaf.tcl`, commit
-3bdbd32). An earlier form of that repair, which moved the pin to the nearest leaf, passed the
-clock check but missed hold by 0.065 ps at FF on that flop's scan input, and its ECO check needed
-the grade's marker confirmation (commit 350125a). With that repair the ECO stage buffered two clock pins and passed its check on the first attempt.
-Sign-off of the final database at commit 3bdbd32 (`signoff run signoff/lce.toml -j 5 --record`)
-ended `SIGNOFF PASS lce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`, with the figures of the table above. On the same database `make checks
-report-clock-tree` passed every own check, `make check-random-start` passed 55 runs, and `make
-handoff picture` wrote the views and the picture, and the view check passed with all 20,831
-scan-chain pins timed for hold in both shift files. `make prove-mutants` passed at commit 556b7cc
-on the same bridge and event synchronizer. The run with the release bars (`--release`) was not
-made on this database.
+Run r30 built release 1.0 from synthesis of the RTL of commit 556b7cc in a clean clone with an
+empty build folder. The route stage ended with +59 ps of setup, +12 ps of hold, no overflow and no
+violation. A first sign-off failed one check, the slew at one register clock pin (61.1 ps at TT
+against 60 ps), a clock gate's enable flop on a branch net about 30 um from its buffer. Release
+1.x's ECO stage now gives each register clock pin over 50 ps at SS a buffer of its own halfway
+along its net (`flow/lce/eco_clock_leaf.tcl`); in r30 it buffered two pins and passed its check
+on the first attempt.
 
-Run fix10's database, on the RTL of 08280f0, was signed off in runs fix10 and fix11 (`SIGNOFF PASS
-lce: 28 passed` with `--record`, 29 with `--release`); the table above gives its figures. The tag
-`v1.0` stays at commit 718b141, the release as first signed off on the RTL before both repairs
-(run rel1, `runs/08-release.rst`).
+In run r31: `SIGNOFF PASS lce: 28 passed` with `--record` (the figures of the table, unchanged
+from r30's sign-off of the same database) and `SIGNOFF PASS lce: 29 passed` with `--release`, then
+`make checks report-clock-tree prove-mutants check-random-start` (every own check, the mutant
+proof and 55 runs from a random start passed) and `make handoff`, whose view check passed with all
+20,831 scan-chain pins timed for hold in both shift files.
 
 ### Release 1.1
 
 Release 1.1 adds the ZERO_PIXELS register (0x0014) and raises the ID to version 2. The change is a
 patch to a copy of the RTL and the bench (`eco/`), resynthesized as the reference of equivalence
 and implemented on release 1.0's routed database by adding cells only (`runs/11-eco-zero-pixels.rst`).
-Release 1.1 has no signed-off database on the RTL of commit 556b7cc yet. Its patched bench passes
-all 12 runs on that RTL, and the sign-off's bench, coverage and mutant checks passed at commit
-f690557 (`make ci-function-eco`), whose RTL and bench are the last commit's.
 
-Its functional ECO ran twice in run r30 on release 1.0's new database. The first stopped at the
-chain trace, since one scan path of the new layout passes six hold buffers, one more than the
-trace followed (commit 58ec2b7 follows up to 16). The second added 719 cells and rerouted 3,076
-nets, and it was stopped at its first routing attempt when release 1.0's ECO stage had to run
-again (see Release 1.0), since release 1.1 starts from that stage's database. Commit f690557 gives
-the router the minimum-area patches of held wires from the second routing attempt on: in run
-fix12 the ECO check failed six attempts on a corner spacing on M2 against such a patch, which the
-router did not see, and one more attempt from that state with the patches passed the check. A
-whole functional ECO with the change has not run.
-
-The tag `v1.1` stays at commit 15a70e1, the release as signed off on the RTL before both repairs
-(run rc2, `runs/12-release-1.1.rst`).
+In run r31 the functional ECO on release 1.0's database added 684 cells (405 of the patched
+netlist, 76 of them scan flops, 73 hand gates, 3 clock buffers, 75 buffers on long nets and 128
+shift hold buffers) and rerouted 2,988 nets. Its first routing attempt failed the stage's check
+(35 violations against held nets, 34 among rerouted nets); the second, which releases the 18 held
+nets involved and gives the router the minimum-area patches of held wires, passed with 0 of
+each. The timing ECO added 3 hold buffers, and the finishing stage ended with +20 ps of setup and
++12 ps of hold in the flow's own timing. Sign-off: `SIGNOFF PASS lce-eco: 29 passed` with
+`--record` and 30 with `--release`. The worst setup path, +20.2 ps at SS, runs from
+`u_output_stage.transport_pixels[4]_reg` to `u_ahb_regs.zero_hold[24]_reg`, the count that
+crosses the die from the output stage in the east to the register slave in the south-west.
+On the same database `make eco-checks` passed every own check (latency 17 cycles for all
+26,534 pairs, stage balance 40.4 ps, fanout 15, SLVT 0.38% of 85,710 cells, four-state
+simulation, 16 chains of 10,468 flops that each shift, and the slowest edge on a clock leaf that
+the ECO loaded 19.2 ps at TT), `make eco-bench-full` counted to ZERO_PIXELS 07000000 after frame
+131, and `make eco-handoff` passed its view check with all 20,984 chain pins timed for hold in
+both shift files; release 1.1's `lce.lef` is byte for byte release 1.0's.
 
 ![Cells that the ECO of release 1.1 added](doc/images/lce_eco_cells.png)
 
-The picture (`make eco-picture`, `scripts/draw_eco.py`) shows the 700 cells that the ECO of
-release 1.1 added in run rc2, before the repair, over release 1.0's cells in grey. The count and
-hold registers sit at the output stage in the east, the fabric register beside the register slave
-in the south-west, and the patched logic and the buffers of the long nets lie along the path
-between them.
+The picture (`make eco-picture`, `scripts/draw_eco.py`) shows the 687 cells that the ECO of
+release 1.1 added in run r31 over release 1.0's cells in grey. The count and hold registers sit at
+the output stage in the east, the fabric register beside the register slave in the south-west, and
+the patched logic and the buffers of the long nets lie along the path between them.
 
 ### Release 2.0
 
@@ -125,47 +131,34 @@ file (`grade/design.json`), repairs (`grade/repairs.tcl`) and sign-off configura
 (`signoff/lce_1125.toml`, which includes the locked `signoff/lce_1125.limits.toml`). Its closure
 and the release runs before the repair are in `runs/13-release-2.0.rst`.
 
-Run r30 builds the grade from synthesis of the RTL of commit 556b7cc with release 1.1's patch, in
-a clean clone of its own (`make grade-cts`, then `make grade-final` once release 1.0's detailed
-route had ended). The clock stage left -11 ps of setup on the path from `st_out_tready` to
-`u_aligner.outstanding`, which crosses the die from the east pin to the aligner, and detailed
-routing ended with +5 ps of setup and +14 ps of hold in the flow's own timing on global routes, no
-overflow and no violation. On its own extraction the ECO stage read +29 ps of setup and +9 ps of
-hold before its repair. It added 12 cells, rerouted 62 nets and passed its check on the third
-attempt, after releasing held nets for a corner spacing on M2 and an end-of-line rule on M4. The
-finishing stage ended with +29 ps of setup and +12 ps of hold, SLVT cells at 3.2% and a static
-drop of 2.34% and 2.27% by the flow's estimate. Its sign-off (`signoff run signoff/lce_1125.toml -j 5
---record`, at commit 350125a) ended `SIGNOFF PASS lce-1125: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record`, with setup +45.7 ps at SS, hold +12.1 ps at FF, 106.4 mW
-at TT and 89,080 placed cells; `runs/signoff.csv` holds these figures in its `lce-1125` rows. Its run with the release bars
-(`--release`) and its views were running when this README was written and are not recorded.
-
-Run fix11's database, on the RTL of 08280f0, was signed off at commit abc2915 (`SIGNOFF PASS
-lce-1125: 28 passed` with `--record`: setup +35.6 ps, hold +12.0 ps, 106.7 mW; 29 passed with
-`--release`).
+Run r30 built the grade from synthesis of the RTL of commit 556b7cc with release 1.1's patch. The
+clock stage left -11 ps of setup on the path from `st_out_tready` to `u_aligner.outstanding`,
+which crosses the die from the east pin to the aligner, and detailed routing ended with +5 ps of
+setup and +14 ps of hold in the flow's own timing, no overflow and no violation. The ECO stage
+added 12 cells, rerouted 62 nets and passed its check on the third attempt. In run r31 the ECO
+and finishing stages reran and gave the same databases byte for byte. Sign-off: `SIGNOFF PASS
+lce-1125: 28 passed` with `--record` and 29 with `--release`; `make grade-checks` and `make
+grade-paths GRADE_PATH_STAGE=final` passed, and `make grade-handoff` passed its view check (all 20,984 chain pins timed, and `lce.lef` with the
+footprint and pins of release 1.1's, byte for byte the same file). The worst setup path of the
+final database at SS in the flow's own timing is 58.4 ps, from `st_out_tready` to
+`u_aligner.outstanding[3]_reg` (`build/lce_1125/reports/paths_final.txt`).
 
 ![Layout of release 2.0, coloured by unit](doc/images/lce_1125_layout.png)
 
-The picture shows the final layout of release 2.0 from run r30, drawn by `make grade-picture`
-(`scripts/draw_layout.py`). The macros stand where release 1.1 has them. Lane 1 fills the north
-under the parameter memories and the middle, lane 0 the south and the east, the write-back logic
-lies in the north-east beside its banks, the aligner along the west edge beside the stream pins,
-and the register interface near the south edge. `make grade-checks` passed on that database
-(latency 17 cycles for all 26,534 pairs, stage balance 30.3 ps against 89 ps, lane fanout 10,
-SLVT 3.22% of 89,080 cells, four-state simulation, 16 chains of 10,468 flops that each shift).
+The picture shows the final layout of release 2.0 (runs r30 and r31), drawn by `make
+grade-picture` (`scripts/draw_layout.py`). The macros stand where release 1.1 has them. Lane 1
+fills the north under the parameter memories and the middle, lane 0 the south and the east, the
+write-back logic lies in the north-east beside its banks, the aligner along the west edge beside
+the stream pins, and the register interface near the south edge.
 
 ### Open points
 
 `signoff/pending` lists no item. These points stay open:
 
-- Release 1.1 is not signed off on the RTL of commit 556b7cc (see its status). The tags `v1.0` and
-  `v1.1` mark the releases as signed off before both repairs, and no tag marks the repaired ones.
-- One uninterrupted `make signoff` of all three releases at one commit was not made. Run r30 built
-  releases 1.0 and 2.0 in two folders and moved each to later commits between stages (see
-  `runs/15-reset-edge.rst`). Release 2.0's ECO stage ran at commit 350125a. The later commits
-  change `flow/lce/eco_clock_leaf.tcl` and `flow/lce/eco_function.tcl`, which the grade does not
-  run, but the grade's ECO stamp lists its copy of the first, so a make at the last commit reruns
-  release 2.0's ECO and finishing stages.
+- Run r31 is one `make signoff` at one commit, but over run r30's build folder, so release 1.0's
+  stages were taken from r30 by their stamps and not rebuilt in it. A `make signoff` from an empty
+  build folder at commit 17f1adf was not run; r30 built releases 1.0 and 2.0 from empty folders
+  at commit 556b7cc and moved them to later commits between stages (`runs/15-reset-edge.rst`).
 - Sign-off itself times the shift mode with `scan_en` held high, so only the view check and the
   flow's shift repair sessions judge `scan_en` against its 2.0 ns budget.
 - Rows S3, S4 and S5 of the design review list what the resynchronization leaves: a frame start
@@ -175,12 +168,14 @@ SLVT 3.22% of 89,080 cells, four-state simulation, 16 chains of 10,468 flops tha
   start loses that frame too.
 - The clock-leaf repair of `grade/repairs.tcl` moves any register clock pin over its limit to a
   leaf of the ungated tree, including a pin behind a clock gate, which would drop its gate. It
-  moved no pin in r30 and earlier grade runs passed equivalence. Release 1.x's repair
+  moved no pin in r30 or r31, and earlier grade runs passed equivalence. Release 1.x's repair
   (`flow/lce/eco_clock_leaf.tcl`) keeps such pins in place; the grade's was not changed, since
   that would rerun release 2.0 from its clock stage.
 - The first routing attempt of release 1.1's functional ECO and release 1.x's ECO stage
   (`flow/lce/eco_route.tcl`) still hold wires without their minimum-area patches, so they can
-  leave a corner spacing against a held net that only a later attempt mends.
+  leave a corner spacing against a held net that only a later attempt mends. In r31 the first
+  attempt of release 1.1's functional ECO failed its check with 35 violations against held nets
+  and the second passed.
 - The reset rows of the specification's delay table were measured with a probe bench outside the
   repository (5 seeds of 2,000 trials, random clock phases, and builds with one late resolution in
   each synchronizer); the bench prints only the fixed-phase figure.
@@ -212,14 +207,8 @@ SLVT 3.22% of 89,080 cells, four-state simulation, 16 chains of 10,468 flops tha
   whatever the flop holds. `make demo-eco-bench-full` drops the hold register's bit 24 instead.
 
 CI (`.ci/run` on a clean clone with an empty HOME and the lock folder beside it) passed all 12
-steps on commit 5f9c266 in 1,810 seconds and on commit 4530de5 in 1,466 seconds, each at a lower
-priority beside the layout and sign-off runs. A whole CI run was not made on the commits from
-556b7cc on. Their steps ran one by one instead: `make ci-model` and `python3 -m pytest -q tests`
-at the last commit, `make ci-function` and `make ci-function-eco` at commit f690557 (bench,
-coverage and mutants of both releases passed; the RTL and bench have not changed since), and
-`make ci-early ci-floorplan` and `make grade-early grade-floorplan-check grade-lock` on run r30's
-placed databases at commit 350125a. The flow checks of `ci-flow` and `grade-ci-flow` did not run
-as CI steps; run r30 built the same stages through placement on the same RTL and scripts.
+steps on commit 17f1adf in 1,152 seconds, at a lower priority beside run r31. Later commits change
+only documents, pictures and `runs/`.
 
 ## Using the repository
 
