@@ -207,8 +207,8 @@ the stream pins, and the register interface near the south edge.
   whatever the flop holds. `make demo-eco-bench-full` drops the hold register's bit 24 instead.
 
 CI (`.ci/run` on a clean clone with an empty HOME and the lock folder beside it) passed all 12
-steps on commit 17f1adf in 1,152 seconds, at a lower priority beside run r31. Later commits change
-only documents, pictures and `runs/`.
+steps on commit 17f1adf in 1,152 seconds, at a lower priority beside run r31, and on commit
+dc85333 in 986 seconds on an idle machine. Later commits change only the README.
 
 ## Using the repository
 
